@@ -21,7 +21,7 @@ MODELS   := sim/ecp5_models.sv
 UNIT_TESTS := $(sort $(wildcard tb/unit/*))
 STAMP    := flow/stamp.sh
 
-.PHONY: ci mutants lint test unit-tests model-tests flow-tests top-tests synth pack pnr seeds model full clean
+.PHONY: ci mutants lint test unit-tests model-tests flow-tests top-tests synth pack pnr seeds unit-use model full full-prep clean $(FULL_PARTS)
 
 ci: lint test synth pack
 	python3 flow/check_crossings.py $(BUILD)/pack --design $(BUILD)/pack/packed.json --no-timing
@@ -89,6 +89,14 @@ pack: synth
 	    --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/nextpnr.log
 	python3 flow/check_ioff.py $(BUILD)/pack/packed.json
 
+# Resource use per unit, from a synthesis that keeps the hierarchy
+unit-use:
+	@mkdir -p $(BUILD)/unituse
+	@printf '%s\n' $(MODELS) $(RTL) > $(BUILD)/unituse/sources.f
+	$(STAMP) $(BUILD)/unituse/unituse.stamp $(BUILD)/unituse/sources.f $(MODELS) $(RTL) flow/unit_use.ys -- \
+	  yosys -q -l $(BUILD)/unituse/yosys.log -s flow/unit_use.ys
+	python3 flow/unit_use.py $(BUILD)/unituse/hierarchy.json $(BUILD)/unituse/unit_use.rst
+
 # Place and route with the committed seed
 pnr: synth
 	flow/pnr.sh $(BUILD)/pnr/seed$(SEED) $(SEED)
@@ -101,16 +109,43 @@ seeds: synth
 model:
 	$(MAKE) -C murphi
 
-# Full-size runs, outside CI
-# Release runs outside CI: both simulators, every seed, coverage, four-state, netlist and full-size runs
+# Release runs outside CI, side by side, each into its own log: both simulators, every seed, coverage,
+# the four-state and netlist runs, the full-size case and the ordering models
+FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-model full-use
+
 full:
-	$(MAKE) ci UNIT_SIM=all
-	$(MAKE) seeds
-	tb/top/run.sh vlan_padded icarus
-	tb/top/coverage.sh
-	tb/top/run.sh vlan_padded verilator --netlist
-	tb/top/run.sh full verilator
-	$(MAKE) model
+	@echo "full: $(FULL_PARTS), logs in $(LOGS)/full-*.log"
+	@$(MAKE) -k -j $(words $(FULL_PARTS)) $(FULL_PARTS); status=$$?; \
+	  echo "full: summary"; grep -h "^full-[a-z]*: \(passed\|FAILED\)" $(LOGS)/full-summary-*.txt; \
+	  exit $$status
+
+# Build the shared inputs once before the parts start
+full-prep: synth
+	$(MAKE) -C model
+
+full-ci: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) ci UNIT_SIM=all | tee $(LOGS)/full-summary-ci.txt
+
+full-seeds: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) seeds SEED_JOBS=4 | tee $(LOGS)/full-summary-seeds.txt
+
+full-fourstate: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/run.sh vlan_padded icarus | tee $(LOGS)/full-summary-fourstate.txt
+
+full-coverage: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/coverage.sh | tee $(LOGS)/full-summary-coverage.txt
+
+full-netlist: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/run.sh vlan_padded verilator --netlist | tee $(LOGS)/full-summary-netlist.txt
+
+full-size: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/run.sh full verilator | tee $(LOGS)/full-summary-size.txt
+
+full-model: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) model | tee $(LOGS)/full-summary-model.txt
+
+full-use: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) unit-use | tee $(LOGS)/full-summary-use.txt
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/flow-tests
+	rm -rf $(BUILD)/synth $(BUILD)/unituse $(BUILD)/pack $(BUILD)/pnr $(BUILD)/flow-tests
