@@ -105,8 +105,8 @@ for 15 oscillator cycles after configuration.
      - supervisor ``rx_arst_n[n]``
      - RXC of port n is not seen running, or a RESET register pulse is active
    * - ``qspi_sclk``
-     - power-on reset, and CS_N high for the bit counter and command state
-     - the first 15 oscillator cycles, and every time CS_N is high
+     - CS_N high, for the bit counter and command state only
+     - every time CS_N is high (the request registers and toggles have no reset)
 
 The SRAM controllers do not take the core reset as a reset. They use the synchronized ``core_rst_n`` only to
 refuse new requests and to cancel read returns, and their pipelines, I/O data registers and output-enable
@@ -203,10 +203,6 @@ row, and the destination of a synchronizer row must lie inside its synchronizer.
      - word written on one clock and read on the other under a gray pointer
      - the source is the memory
      - not checked on routed figures
-   * - ``quiet``
-     - changes only while the destination clock is stopped
-     - names only
-     - none
 
 The bounds use the periods of the clock constraints, less the largest setup time in the timing report.
 
@@ -301,9 +297,9 @@ period after the toggle arrives, so E7 comes at most 7 core periods plus the tog
 edge. The bound allows 8 core periods (88.9 ns) for this, which covers a toggle delay of up to one core period.
 The target loads ``rsp_rdata`` 8 SCLK edges after the request edge (160 ns at 50 MHz), once the dummy cycles or
 the previous word have been shifted out. ``rsp_rdata`` then stays unchanged until the next read is taken, and
-that read is requested on the loading edge itself. Note that both values hold only while the core takes each
-request at once. A register write that is still waiting for the trie or meter port delays the take, so a
-request that follows it too closely can be lost or answered with the previous value.
+that read is requested on the loading edge itself. Note that both values hold only because the core takes each
+request at once. The register file never waits for the trie port, the meter engine or the reuse list, and an
+operation write that finds its port busy is refused instead (Operation ports in the specification).
 
 Each ``counter_bank`` loads ``snapshot`` and ``snapshot_index`` one source cycle before it flips ``request``.
 The core copies them at E3 and then flips ``acknowledge``. A new snapshot is loaded only after the acknowledge
@@ -327,10 +323,9 @@ their values are used only together with the valid flag registered on the same e
 Special cases
 ~~~~~~~~~~~~~
 
-The request registers, toggles and command state of the quad-SPI target are reset by the oscillator power-on
-reset. Its release, 15 oscillator cycles after configuration, is not synchronized to SCLK (the ``quiet`` row).
-The host must therefore not clock SCLK or pull CS_N low within 2 µs of the end of configuration, which covers
-15 cycles of the slowest oscillator (8.2 MHz).
+The request registers and toggles of the quad-SPI target have no reset. They start from their configuration
+values, and the command state is cleared by CS_N alone, so no reset release is timed against SCLK and the
+host can start a transaction as soon as configuration has ended.
 
 The check starts from registers, memories and PLL lock outputs, so asynchronous pins are not traced. These are
 ``phy_int_n``, which goes through ``phy_int_sync`` on ``osc_clk``, and CS_N, which clears the command state of

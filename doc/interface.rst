@@ -154,8 +154,14 @@ must answer within 160 ns of the last address nibble at 50 MHz. The words of a t
 addresses.
 
 A transaction aborted by CS_N rising performs the words already complete and nothing else. A read pops
-EVENT_HI only after its last bit has been shifted out. After power-on the first falling edge of CS_N starts a
-transaction, and the first SCLK rising edge shifts in the top nibble of the command.
+EVENT_HI only after its last bit has been shifted out. The target has no power-on reset and starts from its
+configuration values, so you can start the first transaction as soon as configuration has ended. The first
+falling edge of CS_N starts a transaction, and the first SCLK rising edge shifts in the top nibble of the
+command. Accesses while the core is in reset are dropped, and reads then return 0.
+
+The register file completes every access within 8 core cycles of its request, before the next request can
+arrive at 50 MHz. You can therefore issue transactions back to back with the minimum CS_N high time, and no
+access is lost or performed twice.
 
 Register behaviour
 ------------------
@@ -169,8 +175,10 @@ Register behaviour
      - Arm takes effect when both PLLs are locked and every core and transmit clock runs. Force bypass
        overrides arm until it is written 0.
    * - STATUS
-     - Bits 10 to 12 are set by their event and cleared by writing 1 to them. An event in the same cycle as
-       the clear leaves the bit set.
+     - Bits 10 to 13 are set by their event and cleared by writing 1 to them. An event in the same cycle as
+       the clear leaves the bit set. Bits 14 to 16 show a busy operation port (see Host programming). A busy
+       bit is set only by your own operation write, so once you have read it as 0 it stays 0 until your
+       next operation write of that kind.
    * - WDOG_KICK, WDOG_TIMEOUT
      - The watchdog restarts on every kick, on every write of WDOG_TIMEOUT and on arm. It lapses when
        WDOG_TIMEOUT milliseconds pass without a restart, which drives bypass and sets STATUS bit 12.
@@ -178,7 +186,7 @@ Register behaviour
      - Writing 1 while not busy flips the active bank and sets busy. Writing 1 while busy is ignored.
    * - REUSE
      - Each write adds one bucket to the list for the next commit, at most 16. A write during a commit
-       belongs to the following commit.
+       belongs to the following commit. A write while STATUS bit 16 is set is refused.
    * - RESET
      - Each set bit starts a 1 us reset of its domain, timed by the supervisor. The write completes before the
        reset starts.
@@ -189,17 +197,67 @@ Register behaviour
      - words in the FIFO, at most 4,096
    * - TRIE_ADDR, TRIE_DATA_LO, TRIE_DATA_HI
      - A TRIE_DATA_HI write performs the SRAM write of {HI[3:0], LO} at TRIE_ADDR and then increments
-       TRIE_ADDR. Writes are performed in the order written.
+       TRIE_ADDR. Writes are performed in the order written. A TRIE_DATA_HI write while STATUS bit 14 is
+       set is refused.
    * - TRIE_CMD, TRIE_RDATA_LO, TRIE_RDATA_HI
      - Writing 1 clears TRIE_RDATA_HI bit 31 and reads TRIE_ADDR. The data and bit 31 appear when the read
-       returns. Only the last outstanding read sets bit 31. Poll bit 31 before you read the data.
+       returns. Only the last outstanding read sets bit 31. Poll bit 31 before you read the data. A TRIE_CMD
+       write while STATUS bit 14 is set is refused.
    * - METER_BUCKET, METER_W0_LO to W1_HI, METER_CMD
      - Writing 1 to METER_CMD queues a host write of the record, and 2 a host read. A read queues a RECORD
-       header and both record words in the event FIFO. A second TRIE_CMD, TRIE_DATA_HI, METER_CMD or REUSE
-       write waits in the register file until the unit has taken the previous one, and the accesses behind it
-       wait too.
+       header and both record words in the event FIFO. A METER_CMD write while STATUS bit 15 is set is
+       refused.
    * - RULE, PROFILE, RANGE, L1
      - Writes go to the shadow bank. A write while busy is ignored and sets STATUS bit 11.
+
+Host programming
+----------------
+
+Writes of TRIE_DATA_HI, of 1 to TRIE_CMD, of 1 or 2 to METER_CMD and of REUSE are operation writes. Each
+hands one operation to the trie SRAM port, the meter engine or the reuse list, and each of these holds one
+operation from the register file at a time. An operation write that finds its port busy is refused. It
+changes nothing and sets STATUS bit 13. A refused TRIE_DATA_HI leaves TRIE_ADDR alone, and a refused
+TRIE_CMD leaves TRIE_RDATA_HI bit 31 alone. The staging registers (TRIE_ADDR, TRIE_DATA_LO, METER_BUCKET
+and METER_W0_LO to W1_HI) are never refused. Each operation copies them when it is accepted, so you can
+write them for the next operation while the previous one waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation write
+     - Busy bit
+     - Busy while
+     - Poll before the write
+   * - TRIE_DATA_HI, TRIE_CMD = 1
+     - STATUS bit 14
+     - the trie arbiter has not yet granted the previous trie operation
+     - not needed
+   * - METER_CMD = 1 or 2
+     - STATUS bit 15
+     - the meter engine has not yet taken the previous meter operation
+     - required
+   * - REUSE
+     - STATUS bit 16
+     - the previous bucket has not yet been taken, or the list holds 16 buckets
+     - required
+
+The trie arbiter grants a waiting host request within 3 core cycles, and two trie operation writes are at
+least 8 SCLK periods apart, which is 13 core cycles or more at 50 MHz. A trie operation is therefore never
+refused, and you need not poll bit 14. The meter engine can hold a host operation for longer, because a
+refill wins the issue slot and a host read waits for room for its three words in the event FIFO. While the
+FIFO is full, bit 15 stays set until you read events.
+
+A meter record is written as follows:
+
+#. Write METER_BUCKET and METER_W0_LO to METER_W1_HI, in one burst if you like.
+#. Read STATUS until bit 15 is 0.
+#. Write 1 to METER_CMD.
+
+A meter read is the same with METER_BUCKET alone and 2 written to METER_CMD. The RECORD header and the two
+record words then appear in the event FIFO. A REUSE write is preceded by a read of STATUS until bit 16 is
+0. Trie words are written with one TRIE_ADDR write and then a TRIE_DATA_LO and TRIE_DATA_HI pair per
+word. After a sequence you can read STATUS bit 13 to check that no operation was refused, and clear it by
+writing 1 to it.
 
 Collisions
 ----------
@@ -245,6 +303,9 @@ operation.
    * - register write during a commit
      - Shadow-table writes are ignored and set STATUS bit 11. A COMMIT write is ignored. REUSE writes apply to
        the next commit. Trie SRAM writes are performed.
+   * - operation write against the previous operation of its port
+     - The previous operation is applied once. The new write is refused unless the port has taken the
+       previous one, which STATUS bits 14 to 16 show. Accesses to other registers are served meanwhile.
    * - trie host write against walks
      - The trie arbiter orders host writes and walk reads at the SRAM. A walk reads a word written by the host
        before or after the write, and the order is free. You must write only words that no epoch can reach

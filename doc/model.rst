@@ -60,7 +60,9 @@ script format of the testbench, ``trie.hex`` (the image of both tries after the 
 first-level bank of the new tables, source trie then destination trie), ``freed.txt`` and, with ``--preload``,
 ``meter.hex``. The host script writes the trie words through ``TRIE_ADDR`` and ``TRIE_DATA`` and the records of
 new buckets through ``METER_CMD``, then the shadow tables, the ``REUSE`` list and the commit, and polls until the
-commit completes. The records of a first load are written after the commit instead. With ``--preload`` the trie
+commit completes. The records of a first load are written after the commit instead. Every ``METER_CMD`` and
+``REUSE`` write is preceded by a ``POLL`` of its STATUS busy bit, and the script ends with a read of STATUS that
+expects bit 13 (operation refused) clear. With ``--preload`` the trie
 words and records are left out, and you load them from the images. With ``--from`` the old tables are built
 first, so the change lands in words that the old tables do not use. Because the tool cannot know what the shadow
 bank holds, it then writes every entry of the shadow bank. ``freed.txt`` lists the trie words that you may reuse

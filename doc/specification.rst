@@ -646,8 +646,9 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
      - STATUS
      - R, W1C
      - bit 0 bypass, bit 1 transmit PLL lock, bit 2 core PLL lock, bits 7:4 RXC alive per port, bit 8 commit
-       busy, bit 9 active bank, bit 10 event lost, bit 11 table write while busy, bit 12 watchdog lapsed.
-       Bits 10 to 12 are sticky and cleared by writing 1.
+       busy, bit 9 active bank, bit 10 event lost, bit 11 table write while busy, bit 12 watchdog lapsed,
+       bit 13 operation refused, bit 14 trie port busy, bit 15 meter port busy, bit 16 reuse list busy or
+       full. Bits 10 to 13 are sticky and cleared by writing 1.
    * - 0x0004
      - WDOG_KICK
      - W
@@ -663,7 +664,7 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
    * - 0x0007
      - REUSE
      - W
-     - bucket[18:0] to re-initialize at the next commit
+     - bucket[18:0] to re-initialize at the next commit, refused while STATUS bit 16 is set
    * - 0x0008
      - RESET
      - W
@@ -695,11 +696,11 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
    * - 0x0022
      - TRIE_DATA_HI
      - W
-     - bits 3:0 data bits 35:32, the write performs the SRAM write
+     - bits 3:0 data bits 35:32, the write performs the SRAM write, refused while STATUS bit 14 is set
    * - 0x0023
      - TRIE_CMD
      - W
-     - 1 reads the word at TRIE_ADDR into TRIE_RDATA
+     - 1 reads the word at TRIE_ADDR into TRIE_RDATA, refused while STATUS bit 14 is set
    * - 0x0024
      - TRIE_RDATA_LO
      - R
@@ -719,7 +720,7 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
    * - 0x0035
      - METER_CMD
      - W
-     - 1 writes the record, 2 reads it into the event FIFO
+     - 1 writes the record, 2 reads it into the event FIFO, refused while STATUS bit 15 is set
    * - 0x0100 + 16 x port + n
      - port counters
      - R
@@ -746,6 +747,23 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
      - bits 20:0 first-level entry
 
 RULE, PROFILE, RANGE and L1 writes go to the shadow bank.
+
+Operation ports
+~~~~~~~~~~~~~~~
+
+The quad-SPI target has no way to hold the host off, and it keeps a single request for the core. The
+register file therefore completes every access within 8 core cycles (89 ns), less than the 6 SCLK periods
+(120 ns at 50 MHz) between two requests, and it never waits for a unit. The trie SRAM port, the meter engine
+and the reuse list each hold one operation from the register file. An operation write (TRIE_DATA_HI,
+TRIE_CMD, METER_CMD or REUSE) that finds its port still holding the previous one is refused. It has no
+effect and sets STATUS bit 13, and STATUS bits 14 to 16 show which port is busy. A busy bit is set only by
+an operation write, so a poll that reads it as 0 guarantees that the next write of that kind is accepted.
+
+The trie arbiter grants the host within 3 core cycles, and two trie operation writes are at least 13 core
+cycles apart at 50 MHz, so trie operations are never refused. A meter operation waits behind refills,
+and a host read also waits for room for its three words in the event FIFO, so you must poll bit 15 before
+each METER_CMD write. You must poll bit 16 before each REUSE write, because the list refuses a 17th bucket.
+The interface specification gives the sequences.
 
 Clocks and resets
 -----------------
@@ -791,10 +809,11 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
      - The first descriptor after release is classified with bank 0. Frames whose decisions were lost are
        dropped and counted. You must reload and commit the tables if bank 1 was active.
    * - qspi_sclk
-     - power-on, and CS_N high for the bit counter and command state
-     - CS_N high ends the transaction. The address and data holding registers and the handshake toggles are
-       reset only at power-on, so a register access already handed to the core domain completes.
-     - The first SCLK edge after CS_N falls shifts the first command bit.
+     - CS_N high, for the bit counter and command state only
+     - CS_N high ends the transaction. The address and data holding registers and the handshake toggles have
+       no reset and start from their configuration values, so a register access already handed to the core
+       domain completes, and no reset release can meet an SCLK edge.
+     - The first SCLK edge after CS_N falls shifts the first command bit, from the end of configuration on.
    * - osc_clk (supervisor)
      - power-on only
      - The supervisor holds every other domain in reset and the relay released (bypass).

@@ -126,7 +126,9 @@ pins show, and it writes one line per check into ``summary.txt``.
    * - ``return_path``
      - The same matching from ports 1 and 3 to ports 0 and 2, without a limit.
    * - ``host_script``
-     - No ``R`` mismatch, no ``POLL`` time-out, no unknown read data, no unparsed script line.
+     - No ``R`` mismatch, no ``POLL`` time-out, no unknown read data, no unparsed script line. The generated
+       script polls the STATUS busy bit before every ``METER_CMD`` and ``REUSE`` write and reads STATUS bit 13
+       (operation refused) as 0 before ``END``, so a refused operation fails this check.
    * - ``sram_pins``
      - No setup, hold, unknown-control or contention error at either SRAM once the checks are armed.
    * - ``tx_framing``

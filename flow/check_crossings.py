@@ -13,7 +13,7 @@ NETLIST = "build/synth/mastiff_top.json"
 
 COLUMNS = ["source_clock", "destination_clock", "kind", "source", "destination", "synchronizer", "bound"]
 SYNC_KINDS = {"gray", "toggle", "level"}
-KINDS = SYNC_KINDS | {"reset", "held", "sampled", "memory", "quiet"}
+KINDS = SYNC_KINDS | {"reset", "held", "sampled", "memory"}
 
 FF_INPUTS = ("DI", "M", "CE", "LSR")
 LUTRAM_WRITE = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")

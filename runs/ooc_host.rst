@@ -94,3 +94,59 @@ What was not checked
   shift register. Its margin rests on the read deadline above.
 - The recovery time from CS_N falling (the asynchronous clear) to the first SCLK edge is not
   checked by any tool.
+
+Operations on busy ports
+------------------------
+
+The register file used to hold an operation write (TRIE_DATA_HI, TRIE_CMD, METER_CMD or REUSE) until its
+port had taken the previous one. The quad-SPI target keeps only one request and cannot hold the host off, so
+the next request rewrote the held fields 6 to 8 SCLK periods later. The core then took the newer fields
+under the older toggle and performed them twice, or two toggles cancelled and both requests were lost. Reads
+behind the stall returned the previous value. The register file now completes every access at once. An
+operation write whose port is busy is refused, has no effect and sets STATUS bit 13, and STATUS bits 14 to
+16 show the busy ports. The model's host scripts poll bit 15 before METER_CMD and bit 16 before REUSE, and
+read bit 13 as 0 before their end.
+
+The power-on reset of the target's request registers was removed at the same time. Its release was not
+synchronized to SCLK, which is why the host had to keep SCLK quiet for 2 us after configuration. The
+registers now start from their configuration values, and the ``quiet`` crossing row is gone.
+
+The unit testbench gained a step with the trie, meter and reuse ports held busy while trie and meter
+operations arrive back to back, and two runs of random operations against ports that stay busy for 0 to
+150 cycles, without and with a poll first. A monitor fails any request that reaches the target before the
+core has taken the previous one. The same testbench run against the previous register file (Icarus, without
+the supervisor step) failed as follows::
+
+    FAIL at 100306.7 ns: request to 0020 overwrites one the core has not taken
+    FAIL at 102311.7 ns: SCRATCH behind held ports: read 0009 = 00000000, expected 5c5c0001 mask ffffffff
+    FAIL at 116797.7 ns: requests sent 88, taken 64
+    FAIL at 185376.0 ns: requests sent 372, taken 364
+    FAIL at 304306.0 ns: 16 requests overwritten before the core took them
+
+=======================================  ======================  =====================
+Run                                      Before                  After
+=======================================  ======================  =====================
+Unit testbench, Icarus                   3465 passed, 22 failed  3838 passed, 0 failed
+Unit testbench, Verilator 0, -15, +15 %  not run                 4072 passed, 0 failed
+Random operations without a poll         8 requests not taken    38 applied, 6 refused
+host_regs, core_clk at 120 MHz, seed 1   158.5 MHz, 421 LUTs     175.2 MHz, 468 LUTs
+host_regs, seed 2                        not run                 173.9 MHz, 468 LUTs
+qspi_target, sclk at 66.7 MHz, seed 1    not run                 237.0 MHz, 162 LUTs
+qspi_target, seed 2                      not run                 257.5 MHz, 162 LUTs
+=======================================  ======================  =====================
+
+A second broken copy, which accepts a meter operation while the port still holds the previous one, is now
+part of ``tb/unit/host/run.sh``. It failed 13 checks, among them::
+
+    FAIL at 106569.7 ns: meter ops 1, first bucket 00222
+    FAIL at 186498.4 ns: meter ops 15, expected 14
+
+The worst ``host_regs`` path (5.71 ns) now runs from the latched request address through the read multiplexer
+into ``rsp_rdata``. The out-of-context runs of ``qspi_target`` used a copy without the ``syn_useioff``
+attribute, because nextpnr stops with ``Failed to pack flipflop 'read_nibble_TRELLIS_FF_Q_3' with
+'syn_useioff' set into IOLOGIC`` when the module has no pads. The read nibble register is therefore timed
+here as a fabric register.
+
+Not checked: a top-level case that holds a port busy long enough to refuse an operation. The four top-level
+cases run after the change (reset_qspi, commit_mid_traffic, bucket_reuse, spread_flood_drain) passed with
+nothing refused.

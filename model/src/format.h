@@ -106,5 +106,9 @@ constexpr uint32_t kStatusCoreLock = 1u << 2;
 constexpr uint32_t kStatusRxcAlive = 0xFu << 4;
 constexpr uint32_t kStatusCommitBusy = 1u << 8;
 constexpr uint32_t kStatusActiveBank = 1u << 9;
+constexpr uint32_t kStatusRefused = 1u << 13;
+constexpr uint32_t kStatusTrieBusy = 1u << 14;
+constexpr uint32_t kStatusMeterBusy = 1u << 15;
+constexpr uint32_t kStatusReuseBusy = 1u << 16;
 
 }  // namespace mastiff

@@ -90,7 +90,7 @@ int compile(int argc, char** argv) {
     script.comment("shadow tables");
     script.writes(plan.table_writes);
     script.comment("buckets that change owner");
-    for (uint32_t bucket : plan.reuse) script.write(kRegReuse, bucket);
+    for (uint32_t bucket : plan.reuse) script.reuse(bucket);
     script.comment("commit and wait for completion");
     script.write(kRegCommit, 1);
     script.lines.push_back("POLL 0006 00000001 00000000 1000");
@@ -106,6 +106,8 @@ int compile(int argc, char** argv) {
     new_buckets += plan.meter_writes.size();
     reused += plan.reuse.size();
   }
+  script.comment("no operation refused");
+  script.nothing_refused();
   std::ofstream host(out_dir + "/host.txt");
   if (!host) throw std::runtime_error("cannot write " + out_dir + "/host.txt");
   for (const auto& line : script.lines) host << line << "\n";

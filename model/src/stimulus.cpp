@@ -119,6 +119,19 @@ void HostScript::writes(const std::vector<RegisterWrite>& writes) {
   }
 }
 
+void HostScript::operation(uint32_t address, uint32_t data, uint32_t busy_bit) {
+  lines.push_back("POLL " + hex16(kRegStatus) + " " + hex32(busy_bit) + " 00000000 200");
+  write(address, data);
+}
+
+void HostScript::meter_command(uint32_t command) { operation(kRegMeterCmd, command, kStatusMeterBusy); }
+
+void HostScript::reuse(uint32_t bucket) { operation(kRegReuse, bucket, kStatusReuseBusy); }
+
+void HostScript::nothing_refused() {
+  lines.push_back("R " + hex16(kRegStatus) + " 00000000 " + hex32(kStatusRefused));
+}
+
 void HostScript::trie_words(const std::vector<std::pair<uint32_t, uint64_t>>& words) {
   std::vector<std::pair<uint32_t, uint64_t>> sorted = words;
   std::sort(sorted.begin(), sorted.end());
@@ -138,7 +151,7 @@ void HostScript::meter_write(uint32_t bucket, const Record& record) {
           {kRegMeterW0Hi, uint32_t(word0 >> 32)},
           {kRegMeterW1Lo, uint32_t(word1)},
           {kRegMeterW1Hi, uint32_t(word1 >> 32)}});
-  write(kRegMeterCmd, 1);
+  meter_command(1);
 }
 
 double host_script_us(const std::vector<std::string>& lines) {
@@ -151,7 +164,11 @@ double host_script_us(const std::vector<std::string>& lines) {
     if (words[0] == "W") total += cycle * (1 + 6 + 8) + 0.3;
     if (words[0] == "WB") total += cycle * (1 + 6 + 8 * std::stod(words[2])) + 0.3;
     if (words[0] == "R") total += cycle * (1 + 6 + 8 + 8) + 0.3;
-    if (words[0] == "POLL") total += 20;
+    // A busy-bit poll normally ends with its first read.
+    bool busy_poll = words[0] == "POLL" && words.size() > 2 && words[1] == hex16(kRegStatus) &&
+                     (std::stoul(words[2], nullptr, 16) & (kStatusTrieBusy | kStatusMeterBusy | kStatusReuseBusy));
+    if (busy_poll) total += cycle * (1 + 6 + 8 + 8) + 0.3;
+    else if (words[0] == "POLL") total += 20;
     if (words[0] == "WAIT_US") total += std::stod(words[1]);
   }
   return total;
@@ -277,7 +294,7 @@ struct Generator {
       host.trie_words(plan.trie_writes);
     }
     host.writes(plan.table_writes);
-    for (uint32_t bucket : plan.reuse) host.write(kRegReuse, bucket);
+    for (uint32_t bucket : plan.reuse) host.reuse(bucket);
 
     // Write the first records after the commit, because until then the refill walker
     // clamps them to the zero burst of the empty bank.
@@ -679,7 +696,7 @@ void generate(const CaseFile& file, const std::string& out_dir, std::ostream& lo
       gen.host.lines.push_back("WAIT_US " + words.at(1));
     } else if (verb == "read_record") {
       gen.host.write(kRegMeterBucket, uint32_t(std::stoul(words.at(1), nullptr, 0)));
-      gen.host.write(kRegMeterCmd, 2);
+      gen.host.meter_command(2);
     } else if (verb == "raw") {
       gen.host.lines.push_back(action.command.substr(4));
     } else {
@@ -694,6 +711,7 @@ void generate(const CaseFile& file, const std::string& out_dir, std::ostream& lo
                                std::to_string(gen.streams[size_t(port)].size()));
   gen.host.lines.push_back("WAIT_US 30");
   gen.host.lines.push_back("EVENTS");
+  gen.host.nothing_refused();
   gen.host.lines.push_back("END");
 
   gen.clear_traffic();

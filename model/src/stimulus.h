@@ -31,6 +31,8 @@ void generate(const CaseFile& case_file, const std::string& out_dir, std::ostrea
 
 // Host script lines in the host.txt format. Consecutive registers are grouped into WB
 // lines, trie words go through TRIE_ADDR and TRIE_DATA, meter records through METER_CMD.
+// A METER_CMD or REUSE write is refused while its port is busy, so each one is preceded by
+// a poll of its STATUS busy bit.
 class HostScript {
  public:
   std::vector<std::string> lines;
@@ -38,6 +40,10 @@ class HostScript {
   void comment(const std::string& text) { lines.push_back("# " + text); }
   void writes(const std::vector<RegisterWrite>& writes);
   void write(uint32_t address, uint32_t data) { writes({{address, data}}); }
+  void operation(uint32_t address, uint32_t data, uint32_t busy_bit);
+  void meter_command(uint32_t command);
+  void reuse(uint32_t bucket);
+  void nothing_refused();
   void trie_words(const std::vector<std::pair<uint32_t, uint64_t>>& words);
   void meter_write(uint32_t bucket, const Record& record);
 };

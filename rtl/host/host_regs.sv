@@ -140,6 +140,7 @@ module host_regs
   logic [SRAM_DATA_W-1:0] meter_word1;
   logic                   event_lost_sticky;
   logic                   wdog_sticky;
+  logic                   refused_sticky;
 
   // status from the supervisor
   logic       bypass_core, tx_locked_core, core_locked_core, lapsed_core;
@@ -154,10 +155,19 @@ module host_regs
     sync_bit alive_sync (.clk(core_clk), .d(sup_rx_alive[port]), .q(rx_alive_core[port]));
   end
 
+  // operation ports
+  logic trie_busy, meter_busy, reuse_busy;
+
+  // The meter engine drives reuse_ready while its list has room, so a full list reads as busy.
+  assign trie_busy  = trie_req_valid;
+  assign meter_busy = meter_valid;
+  assign reuse_busy = reuse_valid || !reuse_ready;
+
   logic [31:0] status;
 
-  assign status = {19'b0, wdog_sticky, write_error, event_lost_sticky, active_bank, commit_busy,
-                   rx_alive_core, 1'b0, core_locked_core, tx_locked_core, bypass_core};
+  assign status = {15'b0, reuse_busy, meter_busy, trie_busy, refused_sticky, wdog_sticky, write_error,
+                   event_lost_sticky, active_bank, commit_busy, rx_alive_core, 1'b0, core_locked_core,
+                   tx_locked_core, bypass_core};
 
   // counter select
   assign cnt_port  = request_addr[4];
@@ -195,23 +205,27 @@ module host_regs
     end
   end
 
-  // stall on a busy port
-  logic trie_op, meter_op, reuse_op, write_stall;
-
-  assign trie_op  = request_addr == REG_TRIE_DATA_HI ||
-                    (request_addr == REG_TRIE_CMD && request_wdata == 32'd1);
-  assign meter_op = request_addr == REG_METER_CMD &&
-                    (request_wdata == 32'd1 || request_wdata == 32'd2);
-  assign reuse_op = request_addr == REG_REUSE;
-
-  assign write_stall = (trie_op && trie_req_valid) || (meter_op && meter_valid) ||
-                       (reuse_op && reuse_valid);
-
+  // Every write completes in the cycle after it is taken. An operation that finds its port
+  // busy is refused and flagged instead of waiting, because a waiting request would be
+  // overwritten by the next quad-SPI request, which has no way to wait.
   logic execute_write;
   logic table_write;
+  logic trie_op, meter_op, reuse_op;
+  logic trie_start, meter_start, reuse_start, refuse;
 
-  assign execute_write = request_valid && request_write && !write_stall;
+  assign execute_write = request_valid && request_write;
   assign table_write   = execute_write && (sel_rule || sel_profile || sel_range || sel_l1);
+
+  assign trie_op  = execute_write && (request_addr == REG_TRIE_DATA_HI ||
+                                      (request_addr == REG_TRIE_CMD && request_wdata == 32'd1));
+  assign meter_op = execute_write && request_addr == REG_METER_CMD &&
+                    (request_wdata == 32'd1 || request_wdata == 32'd2);
+  assign reuse_op = execute_write && request_addr == REG_REUSE;
+
+  assign trie_start  = trie_op && !trie_busy;
+  assign meter_start = meter_op && !meter_busy;
+  assign reuse_start = reuse_op && !reuse_busy;
+  assign refuse      = (trie_op && trie_busy) || (meter_op && meter_busy) || (reuse_op && reuse_busy);
 
   // request sequencing
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -289,6 +303,7 @@ module host_regs
       error_clear       <= 1'b0;
       event_lost_sticky <= 1'b0;
       wdog_sticky       <= 1'b0;
+      refused_sticky    <= 1'b0;
       event_pop         <= 1'b0;
     end else begin
       commit_request <= execute_write && request_addr == REG_COMMIT && request_wdata[0];
@@ -302,6 +317,11 @@ module host_regs
 
       if (lapsed_core)                                                  wdog_sticky <= 1'b1;
       else if (execute_write && request_addr == REG_STATUS && request_wdata[12]) wdog_sticky <= 1'b0;
+
+      if (refuse) refused_sticky <= 1'b1;
+      else if (execute_write && request_addr == REG_STATUS && request_wdata[STATUS_REFUSED]) begin
+        refused_sticky <= 1'b0;
+      end
     end
   end
 
@@ -333,7 +353,7 @@ module host_regs
 
   assign trie_read_issue   = trie_req_valid && trie_req_ready && !trie_req_write;
   assign trie_read_waiting = trie_req_valid && !trie_req_write;
-  assign trie_read_start   = execute_write && request_addr == REG_TRIE_CMD && request_wdata == 32'd1;
+  assign trie_read_start   = trie_start && request_addr == REG_TRIE_CMD;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -353,21 +373,21 @@ module host_regs
         case (request_addr)
           REG_TRIE_ADDR:    trie_addr    <= request_wdata[SRAM_ADDR_W-1:0];
           REG_TRIE_DATA_LO: trie_data_lo <= request_wdata;
-          REG_TRIE_DATA_HI: begin
-            trie_req_valid <= 1'b1;
-            trie_req_write <= 1'b1;
-            trie_req_addr  <= trie_addr;
-            trie_req_wdata <= {request_wdata[3:0], trie_data_lo};
-            trie_addr      <= trie_addr + 1'b1;
-          end
-          REG_TRIE_CMD: if (request_wdata == 32'd1) begin
-            trie_req_valid   <= 1'b1;
-            trie_req_write   <= 1'b0;
-            trie_req_addr    <= trie_addr;
-            trie_rdata_valid <= 1'b0;
-          end
           default: ;
         endcase
+      end
+
+      if (trie_start) begin
+        trie_req_valid <= 1'b1;
+        trie_req_addr  <= trie_addr;
+        if (request_addr == REG_TRIE_DATA_HI) begin
+          trie_req_write <= 1'b1;
+          trie_req_wdata <= {request_wdata[3:0], trie_data_lo};
+          trie_addr      <= trie_addr + 1'b1;
+        end else begin
+          trie_req_write   <= 1'b0;
+          trie_rdata_valid <= 1'b0;
+        end
       end
 
       // Valid is set only by the last read outstanding, so a repeated TRIE_CMD never
@@ -406,14 +426,15 @@ module host_regs
           REG_METER_W0_HI:  meter_word0[35:32] <= request_wdata[3:0];
           REG_METER_W1_LO:  meter_word1[31:0]  <= request_wdata;
           REG_METER_W1_HI:  meter_word1[35:32] <= request_wdata[3:0];
-          REG_METER_CMD: if (meter_op) begin
-            meter_valid  <= 1'b1;
-            meter_write  <= request_wdata == 32'd1;
-            meter_bucket <= meter_bucket_reg;
-            meter_record <= record_regs;
-          end
           default: ;
         endcase
+      end
+
+      if (meter_start) begin
+        meter_valid  <= 1'b1;
+        meter_write  <= request_wdata == 32'd1;
+        meter_bucket <= meter_bucket_reg;
+        meter_record <= record_regs;
       end
     end
   end
@@ -425,7 +446,7 @@ module host_regs
       reuse_bucket <= '0;
     end else begin
       if (reuse_valid && reuse_ready) reuse_valid <= 1'b0;
-      if (execute_write && reuse_op) begin
+      if (reuse_start) begin
         reuse_valid  <= 1'b1;
         reuse_bucket <= request_wdata[BUCKET_W-1:0];
       end

@@ -3,15 +3,14 @@
 module qspi_target
   import mastiff_pkg::*;
 (
-  input  logic                  por_n,
   input  logic                  sclk,
   input  logic                  cs_n,
   input  logic [3:0]            io_in,
   output logic [3:0]            io_out,
   output logic                  io_oe,
 
-  // Power-up values match the reset values, because SCLK gives no edge before the first
-  // transaction to apply a power-on reset that was already low when simulation started.
+  // The request side has no reset and starts from its configuration values, so there is no
+  // reset release that SCLK could meet. A core reset drops requests on the core side instead.
   /* verilator lint_off PROCASSINIT */
   output logic                  req_toggle   = 1'b0,
   output logic                  req_write    = 1'b0,
@@ -27,7 +26,7 @@ module qspi_target
   // CS_N high clears the bit counter and command state without a clock, so the first
   // rising edge after CS_N falls is already the first command nibble.
   logic clear;
-  assign clear = cs_n || !por_n;
+  assign clear = cs_n;
 
   /* verilator lint_off PROCASSINIT */
   logic [3:0]            header_count  = '0;
@@ -111,45 +110,36 @@ module qspi_target
   // Store the enable inverted, so the pad tristate inputs hang straight off the flip-flop.
   assign io_oe = !pads_released;
 
-  // requests to the core and the supervisor, reset at power-on only
-  always_ff @(posedge sclk or negedge por_n) begin
-    if (!por_n) begin
-      req_toggle   <= 1'b0;
-      req_write    <= 1'b0;
-      req_addr     <= '0;
-      req_wdata    <= '0;
-      pop_toggle   <= 1'b0;
-      reset_toggle <= '0;
-    end else begin
-      // read the first word as soon as its address is complete
-      if (!in_data && header_count == 4'd5 && is_read) begin
-        req_toggle <= !req_toggle;
-        req_write  <= 1'b0;
-        req_addr   <= header_address;
-      end
+  // requests to the core and the supervisor
+  always_ff @(posedge sclk) begin
+    // read the first word as soon as its address is complete
+    if (!in_data && header_count == 4'd5 && is_read) begin
+      req_toggle <= !req_toggle;
+      req_write  <= 1'b0;
+      req_addr   <= header_address;
+    end
 
-      // issue each complete write word
-      if (in_data && is_write && nibble == 3'd7) begin
-        req_toggle <= !req_toggle;
-        req_write  <= 1'b1;
-        req_addr   <= address;
-        req_wdata  <= {shift_in, io_in};
-        if (address == REG_RESET) begin
-          reset_toggle <= reset_toggle ^ {shift_in[3:0], io_in[1:0]};
-        end
+    // issue each complete write word
+    if (in_data && is_write && nibble == 3'd7) begin
+      req_toggle <= !req_toggle;
+      req_write  <= 1'b1;
+      req_addr   <= address;
+      req_wdata  <= {shift_in, io_in};
+      if (address == REG_RESET) begin
+        reset_toggle <= reset_toggle ^ {shift_in[3:0], io_in[1:0]};
       end
+    end
 
-      // prefetch the next word while this one is shifted out
-      if (in_data && is_read && nibble == 3'd0) begin
-        req_toggle <= !req_toggle;
-        req_write  <= 1'b0;
-        req_addr   <= address + 1'b1;
-      end
+    // prefetch the next word while this one is shifted out
+    if (in_data && is_read && nibble == 3'd0) begin
+      req_toggle <= !req_toggle;
+      req_write  <= 1'b0;
+      req_addr   <= address + 1'b1;
+    end
 
-      // pop an event only once the host has sampled the last nibble of its EVENT_HI word
-      if (in_data && is_read && nibble == 3'd0 && word_loaded && word_pops) begin
-        pop_toggle <= !pop_toggle;
-      end
+    // pop an event only once the host has sampled the last nibble of its EVENT_HI word
+    if (in_data && is_read && nibble == 3'd0 && word_loaded && word_pops) begin
+      pop_toggle <= !pop_toggle;
     end
   end
 

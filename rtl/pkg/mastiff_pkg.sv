@@ -198,6 +198,12 @@ package mastiff_pkg;
 
   localparam logic [31:0] DEVICE_ID = 32'h4D535446;
 
+  // STATUS bits of the operation ports
+  localparam int STATUS_REFUSED    = 13;
+  localparam int STATUS_TRIE_BUSY  = 14;
+  localparam int STATUS_METER_BUSY = 15;
+  localparam int STATUS_REUSE_BUSY = 16;
+
   // quad-SPI commands
   localparam logic [7:0] QSPI_WRITE = 8'h38;
   localparam logic [7:0] QSPI_READ  = 8'hEB;

@@ -143,7 +143,6 @@ module mastiff_top (
   end
 
   qspi_target host_port (
-    .por_n        (osc_rst_n),
     .sclk         (qspi_sclk),
     .cs_n         (qspi_cs_n),
     .io_in        (qspi_in),

@@ -150,7 +150,7 @@ module host_tb;
   reset_sync tx_reset   (.clk(tx_clk),   .arst_n(tx_arst_n),   .rst_n(tx_rst_n));
 
   qspi_target target (
-    .por_n, .sclk, .cs_n, .io_in(io_pins), .io_out(dut_io_out), .io_oe(dut_io_oe),
+    .sclk, .cs_n, .io_in(io_pins), .io_out(dut_io_out), .io_oe(dut_io_oe),
     .req_toggle, .req_write, .req_addr, .req_wdata, .pop_toggle, .rsp_rdata, .reset_toggle
   );
 
@@ -200,20 +200,28 @@ module host_tb;
   logic [15:0] lfsr = 16'hACE1;
   always @(posedge core_clk) lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
 
-  int slow_ports = 0;
-
-  // slow mode accepts each operation 24 cycles after it is offered
-  int trie_wait = 0;
+  // Port modes: random ready, held busy, or busy for a random number of cycles after each
+  // operation is offered (delay mode)
+  bit hold_trie  = 1'b0;
+  bit hold_meter = 1'b0;
+  bit hold_reuse = 1'b0;
+  bit delay_mode = 1'b0;
+  int trie_wait  = 0;
   int meter_wait = 0;
+  int trie_delay  = 0;
+  int meter_delay = 0;
 
   always @(posedge core_clk) begin
     trie_wait  <= trie_req_valid && !trie_req_ready ? trie_wait + 1 : 0;
     meter_wait <= meter_valid && !meter_ready ? meter_wait + 1 : 0;
+    if (trie_req_valid && trie_req_ready) trie_delay <= $urandom_range(0, 150);
+    if (meter_valid && meter_ready) meter_delay <= $urandom_range(0, 150);
   end
 
-  assign trie_req_ready = core_rst_n && (slow_ports != 0 ? trie_wait >= 24 : lfsr[0]);
-  assign meter_ready    = core_rst_n && (slow_ports != 0 ? meter_wait >= 24 : lfsr[1]);
-  assign reuse_ready    = core_rst_n && lfsr[2];
+  assign trie_req_ready = core_rst_n && !hold_trie && (delay_mode ? trie_wait >= trie_delay : lfsr[0]);
+  assign meter_ready    = core_rst_n && !hold_meter && (delay_mode ? meter_wait >= meter_delay : lfsr[1]);
+  // The reuse list is ready while it has room, as in the meter engine
+  assign reuse_ready    = core_rst_n && !hold_reuse;
 
   // trie SRAM model behind the host port
   logic [35:0] trie_mem [256];
@@ -233,6 +241,30 @@ module host_tb;
       trie_mem[trie_req_addr[7:0]] <= trie_req_wdata;
       trie_write_addr[trie_writes % 16] <= trie_req_addr;
       trie_writes <= trie_writes + 1;
+    end
+  end
+
+  // log every trie and meter operation in the order the ports take them
+  localparam int LOG_SIZE = 1024;
+  logic        trie_log_write [LOG_SIZE];
+  logic [19:0] trie_log_addr  [LOG_SIZE];
+  logic [35:0] trie_log_data  [LOG_SIZE];
+  int          trie_log_count = 0;
+  logic        meter_log_write  [LOG_SIZE];
+  logic [18:0] meter_log_bucket [LOG_SIZE];
+  int          meter_log_count  = 0;
+
+  always @(posedge core_clk) begin
+    if (trie_req_valid && trie_req_ready) begin
+      trie_log_write[trie_log_count % LOG_SIZE] = trie_req_write;
+      trie_log_addr[trie_log_count % LOG_SIZE]  = trie_req_addr;
+      trie_log_data[trie_log_count % LOG_SIZE]  = trie_req_wdata;
+      trie_log_count++;
+    end
+    if (meter_valid && meter_ready) begin
+      meter_log_write[meter_log_count % LOG_SIZE]  = meter_write;
+      meter_log_bucket[meter_log_count % LOG_SIZE] = meter_bucket;
+      meter_log_count++;
     end
   end
 
@@ -340,13 +372,22 @@ module host_tb;
   real request_time = 0.0;
   real longest_read = 0.0;
   int requests_taken = 0;
-  int stalled_cycles = 0;
-  int longest_stall = 0;
+  int overwritten = 0;
 
   always @(posedge sclk) if (host_oe && dut_io_oe) contention++;
-  always @(req_toggle) begin
+  // A new request overwrites the holding registers of the target, so the core must have
+  // consumed the previous toggle (taken it, or dropped it in reset) before the next one.
+  logic toggle_last = 1'b0;
+
+  always @(req_toggle) if (req_toggle !== toggle_last) begin
+    toggle_last = req_toggle;
     requests_sent++;
     request_time = $realtime;
+    if (regs.req_seen == req_toggle) begin
+      overwritten++;
+      $display("FAIL at %0.1f ns: request to %04h overwrites one the core has not taken",
+               $realtime, req_addr);
+    end
   end
 
   real regs_take_time = 0.0;
@@ -365,9 +406,6 @@ module host_tb;
       requests_taken++;
       regs_take_time = $realtime;
     end
-    if (regs.request_valid && regs.request_write && regs.write_stall) stalled_cycles++;
-    else stalled_cycles = 0;
-    if (stalled_cycles > longest_stall) longest_stall = stalled_cycles;
   end
 
   // quad-SPI host, mode 0 at 50 MHz
@@ -458,9 +496,15 @@ module host_tb;
     $display("power-up: reads and writes while the core is held in reset");
     #1;
     por_n = 1'b0;
-    #200;
-    por_n = 1'b1;
-    #300;
+
+    // clock the target from time zero, across the release of the oscillator reset
+    fork
+      expect_read(REG_ID, 32'h0, 32'hffff_ffff, "ID read across the power-on reset");
+      begin
+        #200;
+        por_n = 1'b1;
+      end
+    join
     expect_read(REG_ID, 32'h0, 32'hffff_ffff, "ID during core reset reads zero");
     reg_write(REG_SCRATCH, 32'h1234_5678);
     check(requests_taken == 0, "no request taken during core reset");
@@ -787,8 +831,6 @@ module host_tb;
     logic [31:0] data;
     int ops_before;
     int start;
-    int sent_before;
-    int taken_before;
     $display("trie and meter host ports");
 
     // three trie writes with auto-increment
@@ -840,40 +882,273 @@ module host_tb;
     qspi_transaction(QSPI_READ, REG_EVENT_LO, 2, -1);
     check(words[0] == 32'hBCDE_F012 && words[1] == 32'h8000_000A, "record word 1");
 
-    // back-to-back commands against slow ports are all delivered
-    wait_core(8);
-    slow_ports = 1;
-    ops_before = meter_ops;
-    start = trie_writes;
-    sent_before  = requests_sent;
-    taken_before = requests_taken;
-    words[0] = 32'h1;
-    words[1] = 32'h1;
-    qspi_transaction(QSPI_WRITE, REG_METER_CMD, 1, -1);
-    qspi_transaction(QSPI_WRITE, REG_METER_CMD, 1, -1);
-    words[0] = 32'h5;
-    words[1] = 32'h6;
-    qspi_transaction(QSPI_WRITE, REG_TRIE_DATA_LO, 2, -1);
-    words[0] = 32'h0000_0020;
-    words[1] = 32'h0000_0005;
-    words[2] = 32'h0000_0006;
-    words[3] = 32'h0000_0001;
-    qspi_transaction(QSPI_WRITE, REG_TRIE_ADDR, 4, -1);
-    wait_core(100);
-    slow_ports = 0;
-    check(meter_ops == ops_before + 2, "two meter commands delivered");
-    check(trie_writes == start + 2, "two trie writes delivered");
-    check(longest_stall > 0, $sformatf("TRIE_CMD stalled %0d cycles", longest_stall));
-    check(requests_taken - taken_before == requests_sent - sent_before,
-          $sformatf("requests sent %0d, taken %0d", requests_sent - sent_before,
-                    requests_taken - taken_before));
-    expect_read(REG_TRIE_RDATA_HI, 32'h8000_000F, 32'hffff_ffff, "read queued behind a write");
-    expect_read(REG_TRIE_RDATA_LO, 32'h0000_0021, 32'hffff_ffff, "read data behind a write");
-
     // reuse list
     reg_write(REG_REUSE, 32'hFFF7_FFFF);
     wait_core(20);
     check(reuse_count == 1 && last_reuse == 19'h7_FFFF, "REUSE bucket");
+  endtask
+
+
+  // STATUS bits of the operation ports
+  localparam logic [31:0] REFUSED    = 32'b1 << STATUS_REFUSED;
+  localparam logic [31:0] TRIE_BUSY  = 32'b1 << STATUS_TRIE_BUSY;
+  localparam logic [31:0] METER_BUSY = 32'b1 << STATUS_METER_BUSY;
+  localparam logic [31:0] REUSE_BUSY = 32'b1 << STATUS_REUSE_BUSY;
+  localparam logic [31:0] PORT_BITS  = REFUSED | TRIE_BUSY | METER_BUSY | REUSE_BUSY;
+
+  task automatic poll_idle(input logic [31:0] mask, output int polls);
+    logic [31:0] data;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+    end while ((data & mask) != 0 && polls < 1000);
+    check((data & mask) == 0, $sformatf("STATUS %08h still busy after %0d polls", data, polls));
+  endtask
+
+  task automatic stage_meter(input logic [18:0] bucket, input logic [31:0] command);
+    words[0] = 32'(bucket);
+    words[1] = 32'hA000_0000 | 32'(bucket);
+    words[2] = 32'h0000_0003;
+    words[3] = 32'hB000_0000 | 32'(bucket);
+    words[4] = 32'h0000_0004;
+    words[5] = command;
+    qspi_transaction(QSPI_WRITE, REG_METER_BUCKET, 6, -1);
+  endtask
+
+  task automatic test_busy_ports();
+    logic [31:0] data;
+    int          meter_before;
+    int          trie_before;
+    int          reuse_before;
+    int          sent_before;
+    int          taken_before;
+    int          overwritten_before;
+    int          polls;
+    $display("back-to-back trie and meter operations while the ports are held busy");
+    reg_write(REG_STATUS, REFUSED);
+    expect_read(REG_STATUS, 32'h0, PORT_BITS, "ports idle, nothing refused");
+    expect_read(REG_TRIE_RDATA_HI, 32'h8000_0000, 32'h8000_0000, "trie read data valid before");
+    hold_trie  = 1'b1;
+    hold_meter = 1'b1;
+    hold_reuse = 1'b1;
+    meter_before       = meter_log_count;
+    trie_before        = trie_log_count;
+    reuse_before       = reuse_count;
+    sent_before        = requests_sent;
+    taken_before       = requests_taken;
+    overwritten_before = overwritten;
+
+    // meter write of bucket 0x111 is taken, the write of 0x222 and a read behind it are refused
+    stage_meter(19'h111, 32'h1);
+    stage_meter(19'h222, 32'h1);
+    reg_write(REG_METER_CMD, 32'h2);
+
+    // trie write to 0x40 is taken, the write behind it and a trie read are refused
+    words[0] = 32'h0000_0040;
+    words[1] = 32'h1357_9BDF;
+    words[2] = 32'h0000_000C;
+    qspi_transaction(QSPI_WRITE, REG_TRIE_ADDR, 3, -1);
+    words[0] = 32'h2468_ACE0;
+    words[1] = 32'h0000_000D;
+    words[2] = 32'h0000_0001;
+    qspi_transaction(QSPI_WRITE, REG_TRIE_DATA_LO, 3, -1);
+
+    // REUSE is refused while the list has no room
+    reg_write(REG_REUSE, 32'h0000_1234);
+
+    // other registers are served at once
+    reg_write(REG_SCRATCH, 32'h5C5C_0001);
+    expect_read(REG_SCRATCH, 32'h5C5C_0001, 32'hffff_ffff, "SCRATCH behind held ports");
+    expect_read(REG_STATUS, PORT_BITS, PORT_BITS, "STATUS refused and all ports busy");
+    expect_read(REG_TRIE_ADDR, 32'h0000_0041, 32'hffff_ffff, "TRIE_ADDR incremented once");
+    expect_read(REG_TRIE_RDATA_HI, 32'h8000_0000, 32'h8000_0000, "refused TRIE_CMD keeps valid");
+    expect_read(REG_METER_BUCKET, 32'h0000_0222, 32'hffff_ffff, "staging register written");
+    wait_core(200);
+    check(meter_log_count == meter_before && trie_log_count == trie_before,
+          "nothing reaches a held port");
+
+    // release the ports, each taken operation arrives once
+    hold_trie  = 1'b0;
+    hold_meter = 1'b0;
+    hold_reuse = 1'b0;
+    wait_core(20);
+    check(meter_log_count == meter_before + 1 && meter_log_write[meter_before % LOG_SIZE] &&
+          meter_log_bucket[meter_before % LOG_SIZE] == 19'h111 &&
+          last_meter_record == record_from_words(36'h3_A000_0111, 36'h4_B000_0111),
+          $sformatf("meter ops %0d, first bucket %05h", meter_log_count - meter_before,
+                    meter_log_bucket[meter_before % LOG_SIZE]));
+    check(trie_log_count == trie_before + 1 && trie_log_write[trie_before % LOG_SIZE] &&
+          trie_log_addr[trie_before % LOG_SIZE] == 20'h40 &&
+          trie_log_data[trie_before % LOG_SIZE] == 36'hC_1357_9BDF,
+          $sformatf("trie ops %0d", trie_log_count - trie_before));
+    check(reuse_count == reuse_before, "refused REUSE not applied");
+    expect_read(REG_STATUS, REFUSED, PORT_BITS, "ports idle, refusal sticky");
+
+    // poll a busy bit before each operation write
+    hold_meter = 1'b1;
+    reg_write(REG_METER_CMD, 32'h1);
+    expect_read(REG_STATUS, METER_BUSY, METER_BUSY, "meter busy while held");
+    fork
+      begin
+        wait_core(150);
+        hold_meter = 1'b0;
+      end
+      poll_idle(METER_BUSY, polls);
+    join
+    check(polls > 1, $sformatf("meter busy seen for %0d polls", polls));
+    reg_write(REG_METER_CMD, 32'h2);
+    poll_idle(METER_BUSY, polls);
+    check(meter_log_count == meter_before + 3 &&
+          meter_log_write[(meter_before + 1) % LOG_SIZE] &&
+          meter_log_bucket[(meter_before + 1) % LOG_SIZE] == 19'h222 &&
+          !meter_log_write[(meter_before + 2) % LOG_SIZE] &&
+          meter_log_bucket[(meter_before + 2) % LOG_SIZE] == 19'h222,
+          "polled meter write and read of bucket 0x222");
+    qspi_transaction(QSPI_READ, REG_EVENT_LO, 2, -1);
+    check(words[0] == 32'h0000_0222 && words[1] == 32'h8000_0003, "record of the polled read");
+    qspi_transaction(QSPI_READ, REG_EVENT_LO, 2, -1);
+    check(words[0] == 32'hA000_0222 && words[1] == 32'h8000_0003, "polled record word 0");
+    qspi_transaction(QSPI_READ, REG_EVENT_LO, 2, -1);
+    check(words[0] == 32'hB000_0222 && words[1] == 32'h8000_0004, "polled record word 1");
+
+    // repeat the refused trie write and read
+    poll_idle(TRIE_BUSY, polls);
+    reg_write(REG_TRIE_DATA_HI, 32'h0000_000D);
+    poll_idle(TRIE_BUSY, polls);
+    reg_write(REG_TRIE_ADDR, 32'h0000_0041);
+    reg_write(REG_TRIE_CMD, 32'h1);
+    data = 0;
+    for (int poll = 0; poll < 20 && !data[31]; poll++) reg_read(REG_TRIE_RDATA_HI, data);
+    check(data == 32'h8000_000D, $sformatf("TRIE_RDATA_HI %08h after the polled write", data));
+    expect_read(REG_TRIE_RDATA_LO, 32'h2468_ACE0, 32'hffff_ffff, "TRIE_RDATA_LO after the polled write");
+    check(trie_log_count == trie_before + 3, "polled trie write and read");
+
+    // repeat the refused REUSE
+    poll_idle(REUSE_BUSY, polls);
+    reg_write(REG_REUSE, 32'h0000_1234);
+    wait_core(10);
+    check(reuse_count == reuse_before + 1 && last_reuse == 19'h1234, "polled REUSE");
+
+    // clear the sticky bit
+    expect_read(REG_STATUS, REFUSED, PORT_BITS, "refusal still sticky");
+    reg_write(REG_STATUS, REFUSED);
+    expect_read(REG_STATUS, 32'h0, PORT_BITS, "refusal cleared");
+    check(overwritten == overwritten_before, "no request overwritten");
+    check(requests_taken - taken_before == requests_sent - sent_before,
+          $sformatf("requests sent %0d, taken %0d", requests_sent - sent_before,
+                    requests_taken - taken_before));
+  endtask
+
+  // Random operations against ports that stay busy for 0 to 150 cycles after each offer.
+  // Without a poll, each operation write is either applied once or refused and flagged,
+  // and STATUS read after it says which. With a poll first, none is refused.
+  task automatic test_busy_random(input bit poll_first, input int count);
+    logic        expect_write [LOG_SIZE];
+    logic [19:0] expect_addr  [LOG_SIZE];
+    logic [35:0] expect_data  [LOG_SIZE];
+    logic [18:0] expect_bucket [LOG_SIZE];
+    int          trie_expected;
+    int          meter_expected;
+    int          meter_before;
+    int          trie_before;
+    int          sent_before;
+    int          taken_before;
+    int          overwritten_before;
+    int          refused;
+    int          applied;
+    int          polls;
+    int          kind;
+    logic [31:0] data;
+    logic [19:0] address;
+    if (poll_first) $display("%0d random operations against busy ports, polling first", count);
+    else            $display("%0d random operations against busy ports, without polling", count);
+    reg_write(REG_STATUS, REFUSED);
+    wait_core(8);
+    delay_mode         = 1'b1;
+    trie_expected      = 0;
+    meter_expected     = 0;
+    refused            = 0;
+    applied            = 0;
+    meter_before       = meter_log_count;
+    trie_before        = trie_log_count;
+    sent_before        = requests_sent;
+    taken_before       = requests_taken;
+    overwritten_before = overwritten;
+
+    for (int index = 0; index < count; index++) begin
+      kind = $urandom_range(0, 3);
+      address = 20'h80 + 20'(index % 64);
+
+      // issue one operation
+      if (kind == 3) begin
+        reg_write(REG_SCRATCH, 32'h7000_0000 + index);
+        expect_read(REG_SCRATCH, 32'h7000_0000 + index, 32'hffff_ffff, "SCRATCH between operations");
+        continue;
+      end
+      if (poll_first) poll_idle(kind == 0 ? METER_BUSY : TRIE_BUSY, polls);
+      if (kind == 0) begin
+        stage_meter(19'h400 + 19'(index), 32'h1);
+      end else if (kind == 1) begin
+        words[0] = 32'(address);
+        words[1] = 32'h6000_0000 + index;
+        words[2] = 32'(index % 16);
+        qspi_transaction(QSPI_WRITE, REG_TRIE_ADDR, 3, -1);
+      end else begin
+        reg_write(REG_TRIE_ADDR, 32'(address));
+        reg_write(REG_TRIE_CMD, 32'h1);
+      end
+
+      // read back whether it was refused
+      reg_read(REG_STATUS, data);
+      if (data & REFUSED) begin
+        refused++;
+        reg_write(REG_STATUS, REFUSED);
+      end else begin
+        applied++;
+        if (kind == 0) begin
+          expect_bucket[meter_expected % LOG_SIZE] = 19'h400 + 19'(index);
+          meter_expected++;
+        end else begin
+          expect_write[trie_expected % LOG_SIZE] = kind == 1;
+          expect_addr[trie_expected % LOG_SIZE]  = address;
+          expect_data[trie_expected % LOG_SIZE]  = {4'(index % 16), 32'h6000_0000 + 32'(index)};
+          trie_expected++;
+        end
+      end
+    end
+
+    // let the ports drain, then compare the operations they took with the expected ones
+    poll_idle(TRIE_BUSY | METER_BUSY, polls);
+    delay_mode = 1'b0;
+    wait_core(20);
+    $display("  %0d operations applied, %0d refused", applied, refused);
+    check(meter_log_count - meter_before == meter_expected,
+          $sformatf("meter ops %0d, expected %0d", meter_log_count - meter_before, meter_expected));
+    check(trie_log_count - trie_before == trie_expected,
+          $sformatf("trie ops %0d, expected %0d", trie_log_count - trie_before, trie_expected));
+    for (int op = 0; op < meter_expected && op < meter_log_count - meter_before; op++) begin
+      check(meter_log_write[(meter_before + op) % LOG_SIZE] &&
+            meter_log_bucket[(meter_before + op) % LOG_SIZE] == expect_bucket[op % LOG_SIZE],
+            $sformatf("meter op %0d bucket %05h, expected %05h", op,
+                      meter_log_bucket[(meter_before + op) % LOG_SIZE], expect_bucket[op % LOG_SIZE]));
+    end
+    for (int op = 0; op < trie_expected && op < trie_log_count - trie_before; op++) begin
+      check(trie_log_write[(trie_before + op) % LOG_SIZE] == expect_write[op % LOG_SIZE] &&
+            trie_log_addr[(trie_before + op) % LOG_SIZE] == expect_addr[op % LOG_SIZE] &&
+            (!expect_write[op % LOG_SIZE] ||
+             trie_log_data[(trie_before + op) % LOG_SIZE] == expect_data[op % LOG_SIZE]),
+            $sformatf("trie op %0d: write %0d at %05h, expected write %0d at %05h", op,
+                      trie_log_write[(trie_before + op) % LOG_SIZE],
+                      trie_log_addr[(trie_before + op) % LOG_SIZE],
+                      expect_write[op % LOG_SIZE], expect_addr[op % LOG_SIZE]));
+    end
+    if (poll_first) check(refused == 0, $sformatf("%0d operations refused after a poll", refused));
+    else            check(refused > 0 && applied > 0, "both refused and applied operations seen");
+    check(overwritten == overwritten_before, "no request overwritten");
+    check(requests_taken - taken_before == requests_sent - sent_before,
+          $sformatf("requests sent %0d, taken %0d", requests_sent - sent_before,
+                    requests_taken - taken_before));
   endtask
 
   // Hold the host before the last edge of a write until the core reset is about to end, then
@@ -1134,11 +1409,14 @@ module host_tb;
     test_commit();
     test_commit_reuse();
     test_trie_meter();
+    test_busy_ports();
+    test_busy_random(1'b0, 60);
+    test_busy_random(1'b1, 40);
     test_core_reset();
     if (!skip_supervisor) test_supervisor();
     check(contention == 0, $sformatf("%0d SCLK edges with both sides driving IO", contention));
     check(bad_pops == 0, "no pop of an empty FIFO");
-    $display("longest write stall %0d core cycles", longest_stall);
+    check(overwritten == 0, $sformatf("%0d requests overwritten before the core took them", overwritten));
     $display("longest read %0.1f ns from request to data, %0.1f ns available",
              longest_read, 16.0 * sclk_half);
     check(longest_read > 0.0 && longest_read < 16.0 * sclk_half - 10.0,

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Host block unit test: Icarus and Verilator at the nominal oscillator, Verilator at the
-# oscillator tolerance corners, and a copy of the target with the abort rule broken, which
-# must fail.
+# oscillator tolerance corners, and two broken copies, which must fail: the target with the
+# abort rule broken, and the register file accepting a meter operation on a busy port.
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -83,6 +83,32 @@ if [ "$simulators" = all ] || [ "$simulators" = mutant ]; then
     status=1
   elif result "$build/mutant.log"; then
     echo "mutant: FAIL, the broken abort rule was not detected"
+    status=1
+  else
+    echo "mutant: detected"
+  fi
+fi
+
+if [ "$simulators" = all ] || [ "$simulators" = mutant ]; then
+  # Accept a meter operation while the port still holds the previous one, which overwrites it.
+  echo "mutant: meter operation accepted while its port is busy"
+  mkdir -p "$build/mutant_busy"
+  sed 's/assign meter_start = meter_op \&\& !meter_busy;/assign meter_start = meter_op;/' \
+    "$root/rtl/host/host_regs.sv" > "$build/mutant_busy/host_regs.sv"
+  mutant_rtl=$(echo "$rtl" | sed "s|$root/rtl/host/host_regs.sv|$build/mutant_busy/host_regs.sv|")
+  if cmp -s "$root/rtl/host/host_regs.sv" "$build/mutant_busy/host_regs.sv"; then
+    echo "mutant: FAIL, the meter start condition was not found"
+    status=1
+  elif ! iverilog -g2012 -o "$build/mutant_busy/host_tb.vvp" -s host_tb $mutant_rtl "$bench" \
+         > "$build/mutant_busy/build.log" 2>&1 ||
+       ! vvp -n "$build/mutant_busy/host_tb.vvp" +skip_supervisor > "$build/mutant_busy.log" 2>&1; then
+    echo "mutant: FAIL, build or run error (see $build/mutant_busy)"
+    status=1
+  elif ! grep -q '^[0-9]* passed, [0-9]* failed$' "$build/mutant_busy.log"; then
+    echo "mutant: FAIL, the run did not finish"
+    status=1
+  elif result "$build/mutant_busy.log"; then
+    echo "mutant: FAIL, the overwritten meter operation was not detected"
     status=1
   else
     echo "mutant: detected"
