@@ -59,6 +59,10 @@ flow-tests:
 	@if python3 flow/check_pins.py $(LPF) tests/cases/pins_bad.lpf; then \
 	  echo "flow test: FAIL, wrong ball not caught"; exit 1; \
 	else echo "flow test: PASS, wrong ball caught"; fi
+	@echo "flow test: hold check on tests/cases/hold_bad must fail"
+	@if python3 flow/check_hold.py tests/cases/hold_bad; then \
+	  echo "flow test: FAIL, short path not caught"; exit 1; \
+	else echo "flow test: PASS, short path caught"; fi
 	@echo "flow test: stamp reruns on content, not dates"
 	flow/test_stamp.sh $(BUILD)/flow-tests
 
