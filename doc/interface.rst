@@ -201,6 +201,37 @@ Register behaviour
    * - RULE, PROFILE, RANGE, L1
      - Writes go to the shadow bank. A write while busy is ignored and sets STATUS bit 11.
 
+Harvest
+-------
+
+You keep the full hit and drop counts in the host by reading the event FIFO and applying each word. Read
+EVENT_LO and EVENT_HI together in one read transaction at address 0x0010. EVENT_HI bit 31 clear means that
+the FIFO was empty and nothing was popped. Otherwise apply the word by its type:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Action
+   * - WRAP
+     - add 32,768 to the counter named by bits 19:0
+   * - DRAIN
+     - add 16,384 to that counter
+   * - RECORD
+     - read two more words, which are word 0 and word 1 of the bucket's record. For a reuse list, add the
+       record's hits and drops to the old prefix's counts, which end there.
+   * - LOST
+     - add bits 31:0 to your count of lost events, and write 1 to STATUS bit 10
+
+The full count of a counter is the sum of its events plus the counter in its latest record. The RECORD
+event of a record read (METER_CMD 2) falls in issue order among the other events.
+
+While EVENT_COUNT shows 1,024 words or more, you must read at least 5,000 words in every 10 ms (500,000 words
+a second). A host that keeps this duty loses no event under any traffic. The derivation is in the
+specification, section Harvest duty. You can poll EVENT_COUNT, or use host_int_n, which is low while the FIFO
+holds a word. A LOST word means that the host fell behind, and the counts are then short by 32,768 for each
+lost WRAP.
+
 Collisions
 ----------
 
@@ -253,9 +284,10 @@ operation.
    * - event FIFO full
      - The top 48 words are kept for the reuse list, which therefore never waits. A WRAP event that finds
        4,048 words or more in the FIFO is lost and counted, STATUS bit 10 is set, and a LOST word with the
-       count is queued once there is room. A drain is not done while 304 words or fewer are free, and the
-       counter stays for the next pass. A host record read waits in the meter engine until there is room for
-       its three words outside the kept 48.
+       count is queued once there is room. A drain is not done while the FIFO holds 2,000 words or more with
+       the operations in flight counted, and the counter stays for a later pass. A host record read waits in
+       the meter engine until there is room for its three words outside the kept 48. Packet operations never
+       wait.
    * - decisions for a port in reset
      - While the transmit domain is in reset, the meter engine drops the decisions of both pairs, and the
        frames are counted as lost decisions when the forwarder next compares frame numbers. After a receive

@@ -284,6 +284,10 @@ after a commit aim at the new prefixes. The host script ends by waiting for the 
      - tagged minimum frames with padding, options and fragments
    * - ``spread_flood_drain``
      - counters near their limits, wrap and drain events, harvest during the flood
+   * - ``event_overflow``
+     - every counter one count short of its wrap, the walker's drains refused at the drain line, and more
+       wraps than the FIFO holds with no harvest until the end, so wraps are lost and counted in a LOST word.
+       It runs in about 4.5 minutes, so ``make full`` runs it and CI does not.
    * - ``bucket_reuse``
      - a commit that gives three buckets to new prefixes, and a record read
    * - ``pll_fail``
@@ -320,7 +324,13 @@ active bank it used. A packet operation that hits nothing may be left out of the
    * - ``refill``
      - buckets in walker order from 0, each operation within 12 cycles of the 9,000,000/524,288 pacing from the
        first one, and a bucket seen twice exactly 9,000,000 cycles apart within the same 12 cycles. When a counter
-       has reached 2^14, the refill may drain it or not, because the room in the event FIFO is not modeled.
+       has reached 2^14, the refill may drain it or not, because the exact room in the event FIFO is not
+       modeled.
+   * - ``drains``
+     - a refill leaves a counter at 2^14 or more only when the FIFO can hold 1,984 words or more. The bound
+       is the model's event words queued up to the refill's cycle, lost ones included, plus the LOST words,
+       less the pops that ``host.log`` shows before the earliest time of that cycle (c × 11,111 ps). Lost
+       events never held a word, so after many losses the bound is loose.
    * - ``host``
      - host writes and reads appear in the order of the script, and a reuse re-initialization writes the
        burst of the new profile with zero counters and age, keeping the peak field
@@ -335,9 +345,17 @@ active bank it used. A packet operation that hits nothing may be left out of the
        the last 64 logged cycles the record before it is also accepted, because its write may still be in
        flight at the dump, and for the four buckets that the walker refills next the record after one more
        refill is accepted, because those writes may land after the log has closed. The event FIFO words follow
-       the model's order, and every event queued before the last ``EVENT_HI`` read of ``host.log`` must have
-       been read or reported lost. An operation of cycle c counts as queued by c × 11,111 ps + 20 µs, because
-       the core clock starts within 20 µs.
+       the model's order. Every event queued before the last ``EVENT_HI`` read of ``host.log`` must have been
+       read or counted in a LOST word, and the LOST words may not count more than the events missing from the
+       log (a loss after the last read may be counted there too). An operation of cycle c counts as queued by
+       c × 11,111 ps + 20 µs, because the core clock starts within 20 µs. After a core reset, which empties the
+       FIFO, only the first rule applies.
+   * - ``counters``
+     - the full count of every counter, rebuilt as the host does from the events read and the final record
+       (RECORD events of a reuse list included, counting from the last host write), plus the counts in events
+       that were not read, equals the model's count of every hit and drop since the start. Counters whose
+       final word was accepted as written around the end of the log are left out, and so is every counter
+       after a core reset.
    * - ``testbench``
      - every ``FAIL`` line of ``summary.txt``
 
@@ -391,10 +409,77 @@ been exercised here.
    * - Run
      - Result
    * - ``make -C model test``
-     - 144 passed, 0 failed, about 15 s
+     - 146 passed, 0 failed, about 30 s
    * - ``model-test --break``
      - 104 passed, 1 failed (the wrong rounding)
    * - ``make -C model capacity``
      - 3 passed, 0 failed, about 6 s
    * - ``full`` through the ideal device and ``check``
      - 7,411,513 passed, 0 failed, 829,950 logged operations including a full refill pass, 23 s and 330 MB
+
+Harvest simulation
+------------------
+
+``make -C model harvest`` runs ``model/tests/harvest_sim.cpp``, a simulation of the refill walker, the event FIFO
+and the host after the worst spread flood. Every counter starts waiting at 16,384 with the FIFO at the drain line,
+and the flood then narrows onto the counters of the buckets that the walker visits last, at 11.9 M counts a
+second. Each step is one walker visit. The host reads as a steady flow while the FIFO holds 1,024 words or more,
+or, under the earlier rule, empties the FIFO at once every 250 ms. Host record reads and the operations in flight
+are left out. The run fails if a host at the duty loses an event or leaves a counter waiting after 4 s.
+
+.. list-table:: Harvest simulation, 4 s
+   :header-rows: 1
+
+   * - Host
+     - Counters
+     - Wraps
+     - Lost
+     - FIFO peak (words)
+     - All drained after
+   * - 500,000 words a second
+     - 512
+     - 344
+     - 0
+     - 2,320
+     - 2.11 s
+   * - 500,000 words a second
+     - 1,024
+     - 348
+     - 0
+     - 2,304
+     - 2.11 s
+   * - 500,000 words a second
+     - 1,600, 2,048 or 4,096
+     - 0
+     - 0
+     - 2,000
+     - 2.10 s
+   * - 250,000 words a second
+     - 512
+     - 1,284
+     - 0
+     - 2,416
+     - not within 4 s
+   * - 250,000 words a second
+     - 1,600
+     - 764
+     - 0
+     - 2,729
+     - not within 4 s
+   * - drain line 3,792, emptied every 250 ms
+     - 512
+     - 1,536
+     - 768
+     - 4,048
+     - not within 4 s
+   * - drain line 3,792, emptied every 250 ms
+     - 1,600
+     - 1,600
+     - 1,344
+     - 4,048
+     - not within 4 s
+
+The walker drains a waiting counter wherever it finds room, so the counters that it visits last are not all
+drained last, and fewer of them wrap than the bound in the specification allows. The bound is the figure that
+sizes the reserve. The rows at 250,000 words a second, half the duty, lose nothing within 4 s, but their
+waiting counters are not all drained in that time, and the bound gives no assurance for them.

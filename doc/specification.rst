@@ -510,7 +510,9 @@ reads from the event FIFO.
      - this many events were lost because the FIFO was full
 
 The FIFO holds 4,096 words. The top 48 words are kept for the RECORD events of a reuse list (16 records of 3
-words), and only the reuse list writes them.
+words), and only the reuse list writes them. Below them, drains stop at the drain line of 2,000 words, so the
+2,048 words between 2,000 and 4,048 form the wrap reserve. It holds the wraps and host record reads that come
+while drains are refused.
 
 .. list-table:: Event FIFO limits
    :header-rows: 1
@@ -528,36 +530,58 @@ words), and only the reuse list writes them.
      - fewer than 4,048 words with every operation in flight counted
      - the read waits in the engine while packet and refill operations go on
    * - DRAIN
-     - fewer than 3,792 words with every operation in flight counted
-     - the counter is left for the next pass
-
-A lost event increments a lost-event count, and a LOST word is queued as soon as there is room. STATUS bit 10
-stays set after a loss until you clear it.
+     - fewer than 2,000 words with every operation in flight counted
+     - the counter is left for a later pass
 
 When a refill finds hits or drops at 16,384 or more, it subtracts 16,384 and queues a DRAIN event if the limit
-above allows it. The 256 words between 3,792 and 4,048 are the drain reserve, which holds true wraps and host
-record reads while drains have filled the rest.
+above allows it. A refused drain loses nothing, because the counter keeps its count until a later pass drains
+it. A packet operation never waits for room, so the frame path never stops for the event FIFO.
 
-The reserve and the harvest interval follow from the worst spread flood. Both ports deliver at most 2.976
-Mframes/s, each with up to four counter increments (hit and drop on two buckets), so 11.9 M increments a
-second.
+Harvest duty
+~~~~~~~~~~~~
 
-* A counter below 16,384 after its refill can wrap before the next refill only if it gains more than 16,384 in
-  100 ms, a rate above 163,840 a second. At most 72 counters can run that fast together. A counter whose drain
-  was refused stays above 16,384 and wraps after 16,385 more counts, so over an interval t they wrap at most
-  72 + 11.9 M x t / 16,384 times, which is 72 + 726 t.
-* If you empty the FIFO at least every 250 ms, at most 72 + 182 = 254 wrap words arrive in the 256-word reserve
-  between harvests, which leaves 2 words. Host record reads then wait and lose nothing. A spread flood that
-  leaves many counters waiting above 16,384 and then narrows can still wrap more counters than the reserve
-  holds (review row C6), and that case is open.
-* Drains need at most 11.9 M / 16,384 = 727 words a second on average. The FIFO takes 3,840 drain words per
-  harvest, 15,360 a second at a 250 ms interval, so a backlog of refused drains always shrinks.
-* A flood spread evenly over all 1,048,576 counters raises each by 11.35 a second. All of them cross 16,384 in
-  the same pass, and the backlog of 1,048,576 drains clears in 1,048,576 / 15,360 = 68 s. In that time a
-  waiting counter climbs by 775 more, far from 32,768, so nothing wraps and nothing is lost.
+While EVENT_COUNT shows 1,024 words or more, you must read at least 5,000 event words in every 10 ms, which is
+500,000 words a second. You then lose no event under any traffic. One event word costs one read transaction
+of EVENT_LO and EVENT_HI, which is 30 SCLK cycles (command 2, address 4, dummy 8, data 16) plus at least one
+cycle with CS_N high. At 50 MHz that is 0.62 us a word, so the port can read about 1.6 M words a second, and the
+duty takes under a third of it while it applies. Below 1,024 words no reading is needed for the count to stay
+exact, but the events are then older when you read them.
 
-You must therefore empty the event FIFO at least every 250 ms. Reading 4,096 words at 50 MHz takes about
-2.5 ms of the quad-SPI port.
+The duty and the reserve follow from the worst case, a spread flood that brings every counter past 16,384,
+followed by a flood narrowed to the counters that the refill walker drains last.
+
+* Both ports deliver at most 2.976 Mframes/s, each with up to four counter increments (hit and drop on two
+  buckets), so the counters gain at most R = 11.9 M counts a second.
+* After the spread flood, up to all 1,048,576 counters wait for a drain. While they wait the FIFO stays at the
+  drain line, and every word that you read lets the walker drain one more counter within a pass. New counters
+  reach 16,384 at no more than R / 16,384 = 727 a second, and wraps take at most another 727 words a second.
+  At 500,000 words a second every counter is therefore drained within T = (1,048,576 + 0.1 s x 499,273) /
+  498,546 = 2.2 s of its first refused drain.
+* A counter that wraps was below 16,384 after a refill no more than T + 0.1 s = 2.3 s earlier, and it has
+  gained more than 16,384 counts since. All the wraps that can fall together in the reserve are therefore at
+  most R x 2.3 s / 16,385 = 1,674 words.
+* With 16 host record reads (48 words), the reserve must hold 1,722 words. It holds 2,048, and the 326 spare
+  words also cover the few drains in flight when drains stop.
+
+In the narrowed flood of the design review (128 source and 128 destination buckets, all waiting), the 512
+counters wrap together about 0.69 s later, and the 512 words fit in the reserve. The harvest simulation in the
+model description runs this case and wider ones at the duty. None loses an event, and the FIFO peaks 320 words
+above the drain line.
+
+The bound depends only on R and on how fast you read, not on the traffic pattern. A packet operation could
+also drain the counter that it takes past 16,384, but that would not lower the duty, because traffic that
+touches other waiting counters right after each harvest takes the room first. Packet operations therefore
+only wrap.
+
+Lost events
+~~~~~~~~~~~
+
+With a slower host, a WRAP event that finds 4,048 words or more in the FIFO, or a RECORD event of a reuse list
+that finds it full, is lost. Packet operations go on as before. Each loss adds one to a lost count and sets
+STATUS bit 10, which stays set until you clear it. A LOST word with the count is queued as soon as the FIFO
+holds fewer than 4,048 words, ahead of any later event, and the count then restarts at 0. The LOST words
+therefore add up to exactly the number of events lost. A lost WRAP is 32,768 counts of a counter that the word
+does not name, so after a LOST word the full counts are short by that much in total, and you cannot tell where.
 
 Table commit
 ------------
@@ -936,7 +960,9 @@ drain.
 
 The model lets any operation enter on any cycle. That covers every order that the refill, host and packet
 arbiter can produce, so the model leaves out the arbiter's priority and the refill pacing. It also leaves out
-the event FIFO, the drain and the profile lookup.
+the event FIFO, the drain and the profile lookup. The FIFO and the drain are safe to leave out, because a drain
+changes only the value that a refill writes, and the one operation that waits for room, a host record read,
+waits before it is issued, which the free entry of the model covers.
 
 What the model needed:
 

@@ -194,6 +194,10 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
    * - ``spread_flood_drain``
      - Counters near their limits wrap and drain, and the host harvests the events.
      - S2
+   * - ``event_overflow``
+     - Drains are refused at the drain line, the FIFO fills with wraps and the rest are lost. The LOST word
+       and every full count must match the model. In ``make full`` only, because it takes about 4.5 minutes.
+     - C6
    * - ``bucket_reuse``
      - Buckets of removed prefixes are given to new prefixes at a commit.
      - S4

@@ -8,7 +8,7 @@ SOURCES := $(filter-out src/main.cpp,$(wildcard src/*.cpp))
 OBJECTS := $(patsubst src/%.cpp,$(BUILD)/obj/%.o,$(SOURCES))
 HEADERS := $(wildcard src/*.h)
 
-.PHONY: all test capacity clean
+.PHONY: all test capacity harvest clean
 
 all: $(BUILD)/mastiff-model
 
@@ -31,6 +31,13 @@ test: $(BUILD)/model-test $(BUILD)/mastiff-model
 
 capacity: $(BUILD)/mastiff-model
 	$(BUILD)/mastiff-model capacity
+
+$(BUILD)/harvest-sim: tests/harvest_sim.cpp
+	@mkdir -p $(BUILD)
+	$(CXX) $(CXXFLAGS) $< -o $@
+
+harvest: $(BUILD)/harvest-sim
+	$(BUILD)/harvest-sim
 
 clean:
 	rm -rf $(BUILD)

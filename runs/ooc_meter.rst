@@ -5,25 +5,37 @@ The meter engine (``meter_engine`` with ``meter_inflight``, ``meter_lane`` and
 ``meter_event_fifo``) was placed and routed alone with ``flow/ooc.sh`` at 120 MHz, a third
 above the 90 MHz core clock. The first netlist reached 78.6 MHz. Six changes to the pipeline
 brought it to 138.3 MHz on the worse of two seeds. The reuse-list change then cost most of that
-margin, and registering the list start won part of it back, to 129.6 MHz. Yosys 0.69 and
+margin, and registering the list start won part of it back, to 129.6 MHz. Moving the drain line
+for the harvest duty left 127.7 MHz on the worse seed. Yosys 0.69 and
 nextpnr-ecp5 0.11.1 were used, LFE5U-85F speed 8, static placer.
 
 Results
 -------
 
-The current netlist, with the registered list start, the refill issue bypass and the event FIFO
-words kept for the reuse list, uses 7,812 LUTs, 5,348 FFs, 342 LUT RAM cells
-(``TRELLIS_RAMW``) and 8 EBRs, all of them in the event FIFO (4,096 words of 36 bits). It uses
-no multiplier.
+The current netlist, version 10, stops drains at 2,000 words of the event FIFO instead of 3,792, which
+leaves a wrap reserve of 2,048 words. It uses 7,796 LUTs, 5,348 FFs, 342 LUT RAM cells (``TRELLIS_RAMW``) and
+8 EBRs, all of them in the event FIFO (4,096 words of 36 bits). It uses no multiplier.
 
 ======  ===========  ===========  ============
 Seed    Fmax         Target       Result
 ======  ===========  ===========  ============
-1       129.58 MHz   120 MHz      pass
-2       139.47 MHz   120 MHz      pass
+1       130.65 MHz   120 MHz      pass
+2       127.65 MHz   120 MHz      pass
 ======  ===========  ===========  ============
 
-Lines from the two reports::
+Lines from the two reports of version 10::
+
+    seed 1
+    Info: Max frequency for clock 'clk': 130.65 MHz (PASS at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source event_count_TRELLIS_FF_Q_5.Q
+    Info:      setup  0.00  7.65 Source bundle_wrap_memory.0.0_DO_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+    Info: 2.65 ns logic, 5.01 ns routing
+    seed 2
+    Info: Max frequency for clock 'clk': 127.65 MHz (PASS at 120.00 MHz)
+    Info:      setup  0.00  7.83 Source done_result_TRELLIS_FF_Q_18.M
+    Info: 2.63 ns logic, 5.21 ns routing
+
+Version 9 used 7,812 LUTs and reached 129.58 MHz (seed 1) and 139.47 MHz (seed 2). Its report lines::
 
     Info:          TRELLIS_COMB:    7812/  83640     9%
     Info:            TRELLIS_FF:    5348/  83640     6%
@@ -36,6 +48,10 @@ Lines from the two reports::
     Info: Max frequency for clock 'clk': 139.47 MHz (PASS at 120.00 MHz)
     Info:      setup  0.00  7.17 Source reuse_start_TRELLIS_FF_Q.DI
     Info: 2.12 ns logic, 5.05 ns routing
+
+In version 10 the worst path of seed 1 runs from the FIFO count through the room compare and the load
+condition of the event serializer into its wrap flag, and that of seed 2 ends at the compute result, as the
+seed 1 path of version 9 did. The drain-line compare is on neither path.
 
 On seed 1 the worst path is the compute step, which every op of one bucket depends on. It runs
 from the record found for a lane through the token subtraction (whose borrow is the conform
@@ -74,8 +90,11 @@ Version  Fmax                  Worst path                                   Chan
                                condition and the op selection into the      next armed count, refill issued from the
                                reset of the candidate-op register           walker ahead of the candidate, top 48
                                                                             event words kept for the reuse list
-9        129.6, 139.5          compute step (seed 1), issue room into the   none
-                               registered list start (seed 2)
+9        129.6, 139.5          compute step (seed 1), issue room into the   drain line moved from 3,792 to 2,000
+                               registered list start (seed 2)               words
+10       130.7, 127.7          FIFO count through the serializer load       none
+                               (seed 1), compute into the result
+                               register (seed 2)
 =======  ====================  ===========================================  ==========================================
 
 Figures are in MHz, from seeds 1 and 2 unless noted. Version 5 was timed on seeds 3 and 4
@@ -101,7 +120,7 @@ for thousands of iterations while the other groups go to zero (seeds 1 and 2 on 
 on version 6). ``flow/ooc.sh`` bounds every nextpnr run with ``OOC_TIMEOUT`` (3,600 s unless
 set) and fails when it expires, and those runs were stopped by hand after about 15 minutes.
 Seeds 3 and 4 were not run on the final netlist. The version 8 figures come from the run made
-before this change and were not repeated, and only seeds 1 and 2 were timed for version 9.
+before this change and were not repeated, and only seeds 1 and 2 were timed for versions 9 and 10.
 
 An earlier netlist of version 9, without the wrap flag on the event bundles and with a waiting
 host read still blocking the candidate, failed on seed 2 at 112.96 MHz. Its worst path was the

@@ -452,20 +452,22 @@ SPEC_TEST("check", check_rejects_missing_events) {
 SPEC_TEST("check", check_refill_drain) {
   if (!prepare(context)) return;
 
-  // A drain at 2^14 with its event passes, and so does a drain left for a later pass
-  for (bool drained : {true, false}) {
-    std::string name = drained ? "drain_taken" : "drain_deferred";
-    std::string base = context.work_dir + "/check_" + name;
-    Results results;
-    results.drain_preset = 16384;
-    results.drained = drained;
-    write_stimulus(base + "/stimulus", results);
-    write_results(base + "/results", results);
-    CheckRun run = run_check(context, base + "/stimulus", base + "/results");
-    std::cout << " [" << name << ": exit " << run.status << ", " << run.failed << " failed]" << std::flush;
-    context.equal(run.status, 0, name + ": checker exit status");
-    context.equal(run.failed, 0, name + ": failed checks");
-  }
+  // A drain at 2^14 with its event passes
+  std::string base = context.work_dir + "/check_drain_taken";
+  Results results;
+  results.drain_preset = 16384;
+  write_stimulus(base + "/stimulus", results);
+  write_results(base + "/results", results);
+  CheckRun run = run_check(context, base + "/stimulus", base + "/results");
+  std::cout << " [drain_taken: exit " << run.status << ", " << run.failed << " failed]" << std::flush;
+  context.equal(run.status, 0, "drain_taken: checker exit status");
+  context.equal(run.failed, 0, "drain_taken: failed checks");
+
+  // A drain may be left for a later pass only when the FIFO can hold 2,000 words, never when it is empty
+  Results deferred;
+  deferred.drain_preset = 16384;
+  deferred.drained = false;
+  expect_rejected(context, "drain_deferred", deferred, {"drains"});
 
   // A drain below 2^14 wraps the counter to 32,767
   Results below;
@@ -508,6 +510,25 @@ SPEC_TEST("check", check_hits_wrap_event) {
   Results drops = results;
   drops.events = "100080005\n";
   expect_rejected(context, "wrap_wrong_counter", drops, {"events"});
+
+  // A WRAP that the FIFO had no room for is counted in a LOST word, and the counts still add up
+  Results lost = results;
+  lost.events = "400000001\n";
+  base = context.work_dir + "/check_wrap_lost";
+  write_stimulus(base + "/stimulus", lost);
+  write_results(base + "/results", lost);
+  run = run_check(context, base + "/stimulus", base + "/results");
+  std::cout << " [wrap_lost: exit " << run.status << ", " << run.failed << " failed]" << std::flush;
+  context.equal(run.status, 0, "wrap_lost: checker exit status");
+  context.equal(run.failed, 0, "wrap_lost: failed checks");
+
+  // A LOST word must count exactly the events missing from the log
+  Results extra = results;
+  extra.events = "100000005\n400000001\n";
+  expect_rejected(context, "lost_without_loss", extra, {"events"});
+  Results twice = results;
+  twice.events = "400000002\n";
+  expect_rejected(context, "lost_counted_twice", twice, {"events"});
 }
 
 SPEC_TEST("check", check_cut_off_frame) {

@@ -135,6 +135,16 @@ class Checker {
   std::set<uint32_t> touched_;
   std::vector<uint64_t> events_;
   std::vector<int64_t> events_cycle_;
+
+  // Full count of each counter (bucket << 1 | drops) since its last host write, the event
+  // position of that write, the reuse RECORD headers, and the refills that kept a counter
+  // above 2^14 with the core cycle of each
+  std::map<uint32_t, int64_t> totals_;
+  std::map<uint32_t, size_t> barriers_;
+  std::set<size_t> reuse_records_;
+  std::vector<int64_t> refused_cycles_;
+  std::map<uint32_t, uint64_t> final_words_;
+  std::set<uint32_t> around_end_;
   bool lossy_ = false;
   bool core_reset_ = false;
   bool bypass_allowed_ = false;
@@ -511,8 +521,20 @@ class Checker {
 
   Record& record(uint32_t bucket) { return records_[bucket]; }
 
+  std::map<uint32_t, Record> initial_records_;
+
+  int64_t& total(uint32_t bucket, bool drops) {
+    uint32_t key = (bucket << 1) | uint32_t(drops);
+    auto found = totals_.find(key);
+    if (found != totals_.end()) return found->second;
+    auto initial = initial_records_.find(bucket);
+    int64_t start = initial == initial_records_.end() ? 0 : (drops ? initial->second.drops : initial->second.hits);
+    return totals_[key] = start;
+  }
+
   // Meter log replay
   void replay_meter_log() {
+    initial_records_ = records_;
     std::ifstream in;
     if (!open(results_ + "/meter.log", in, "meter")) return;
     std::string line;
@@ -703,6 +725,11 @@ class Checker {
           }
         }
         events_.insert(events_.end(), new_events.begin(), new_events.end());
+        for (int t = 0; t < 2; ++t) {
+          if (!hit[t]) continue;
+          ++total(bucket[t], false);
+          if (!model_forward) ++total(bucket[t], true);
+        }
         tally_.expect(model_forward == forward, "decision",
                       where + ": " + frame_name + " forward " + std::to_string(forward) + ", model says " +
                           std::to_string(model_forward));
@@ -790,6 +817,7 @@ class Checker {
         } else if (written[0] == drained_drops) {
           drain_drops = may_drops;
         }
+        if ((may_hits && !drain_hits) || (may_drops && !drain_drops)) refused_cycles_.push_back(cycle);
         refill_operation(model, profile, target, drain_hits, drain_drops, &events_);
         tally_.expect(model == written[0], "record",
                       where + ": refill of bucket " + std::to_string(target) + " wrote " + describe(written[0]) +
@@ -801,8 +829,12 @@ class Checker {
         Record model = record(target);
         if (!host_writes_.empty() && host_writes_.front().bucket == target && host_writes_.front().record == written[0]) {
           host_writes_.pop_front();
+          total(target, false) = written[0].hits;
+          total(target, true) = written[0].drops;
+          barriers_[target] = events_.size();
           tally_.pass("host");
         } else if (reused && written[0] == reuse_record(model, activation.tables.profile_of(target))) {
+          reuse_records_.insert(events_.size());
           events_.push_back(record_header_event(target));
           events_.push_back(model.word0());
           events_.push_back(model.word1());
@@ -1076,6 +1108,7 @@ class Checker {
       }
       words[uint32_t(address)] = value;
     }
+    final_words_ = words;
     // A write of the last few logged operations may still be in flight at the dump.
     long compared = 0, late = 0;
     for (const auto& entry : words) {
@@ -1092,6 +1125,7 @@ class Checker {
         Record refilled = expected;
         refill_operation(refilled, refill_profile_, bucket, true, true, nullptr);
         if (entry.second == ((entry.first & 1) ? refilled.word1() : refilled.word0())) {
+          around_end_.insert(bucket);
           ++late;
           tally_.pass("final");
           continue;
@@ -1101,6 +1135,7 @@ class Checker {
       if (entry.second != want && when != last_cycle_.end() && end_cycle_ - when->second <= 64 && older_.count(bucket)) {
         const Record& before = older_[bucket];
         if (entry.second == ((entry.first & 1) ? before.word1() : before.word0())) {
+          around_end_.insert(bucket);
           ++late;
           tally_.pass("final");
           continue;
@@ -1175,16 +1210,20 @@ class Checker {
     }
 
     // Every event queued well before the last EVENT_HI read of host.log must have been
-    // read or reported lost. The core clock starts within 20 us of time 0, so an op of
-    // cycle c was queued before c * 11,111 ps + 20 us.
+    // read or reported lost, and every loss reported must be an event that was not read.
+    // The core clock starts within 20 us of time 0, so an op of cycle c was queued before
+    // c * 11,111 ps + 20 us. An event lost at the very end may look late by that estimate.
     uint64_t last_read = ~uint64_t(0);
+    std::vector<uint64_t> pops;
     std::ifstream host(results_ + "/host.log");
     for (std::string text; std::getline(host, text);) {
       auto fields = words_of(text);
-      uint64_t time = 0, address = 0;
+      uint64_t time = 0, address = 0, value = 0;
       if (fields.size() == 4 && fields[1] == "R" && parse_unsigned(fields[0], 10, time) &&
-          parse_unsigned(fields[2], 16, address) && address == kRegEventHi)
+          parse_unsigned(fields[2], 16, address) && address == kRegEventHi) {
         last_read = time;
+        if (parse_unsigned(fields[3], 16, value) && (value >> 31)) pops.push_back(time);
+      }
     }
     uint64_t missing = 0, late = 0;
     for (size_t i = 0; i < events_.size(); i += is_record(events_[i]) ? 3 : 1) {
@@ -1195,11 +1234,130 @@ class Checker {
       else
         ++missing;
     }
-    tally_.expect(missing <= lost, "events",
-                  std::to_string(missing) + " events queued before the last harvest are missing from events.log, " +
-                      std::to_string(lost) + " reported lost");
+    if (core_reset_) {
+      // A core reset empties the FIFO and clears the lost count, so only the bound is checked.
+      tally_.expect(missing <= lost, "events",
+                    std::to_string(missing) + " events queued before the last harvest are missing from events.log, " +
+                        std::to_string(lost) + " reported lost");
+    } else {
+      tally_.expect(missing <= lost && lost <= missing + late, "events",
+                    std::to_string(missing) + " events queued before the last harvest are missing from events.log, " +
+                        std::to_string(late) + " more were queued around it, and " + std::to_string(lost) +
+                        " are reported lost");
+    }
     out_ << "check: events.log " << logged.size() << " words, model " << events_.size() << " words, " << lost
-         << " reported lost, " << late << " events queued too late for the last harvest\n";
+         << " reported lost, " << missing << " missing, " << late << " events queued too late for the last harvest\n";
+
+    size_t lost_words = 0;
+    for (uint64_t word : logged)
+      if ((word >> 32) == kEventLost) ++lost_words;
+    check_counters(logged, matched);
+    check_refused(pops, lost_words);
+  }
+
+  // Rebuild every counter as the host does, from the events read and the final record, and
+  // compare it with the model's count. Counts in events that were not read (lost, or queued
+  // after the last harvest) are added from the model's events.
+  void check_counters(const std::vector<uint64_t>& logged, const std::vector<uint8_t>& matched) {
+    if (core_reset_) {
+      out_ << "check: full counts not compared, because a core reset may lose writes\n";
+      return;
+    }
+    std::map<uint32_t, int64_t> read, unread;
+    auto after_barrier = [&](uint32_t bucket, size_t index) {
+      auto barrier = barriers_.find(bucket);
+      return barrier == barriers_.end() || index >= barrier->second;
+    };
+    auto add = [&](std::map<uint32_t, int64_t>& sums, size_t index, uint64_t word, uint64_t word0, uint64_t word1) {
+      uint32_t type = uint32_t(word >> 32);
+      uint32_t bucket = uint32_t(word) & 0x7FFFF;
+      if (!after_barrier(bucket, index)) return;
+      if (type == kEventWrap || type == kEventDrain) {
+        uint32_t key = (bucket << 1) | uint32_t((word >> 19) & 1);
+        sums[key] += type == kEventWrap ? 32768 : 16384;
+      } else if (type == kEventRecord && reuse_records_.count(index)) {
+        Record old = Record::from_words(word0, word1);
+        sums[bucket << 1] += old.hits;
+        sums[(bucket << 1) | 1] += old.drops;
+      }
+    };
+
+    // Walk the log again with the positions that the matching found
+    size_t cursor = 0;
+    for (size_t position = 0; position < logged.size(); ++position) {
+      uint64_t word = logged[position];
+      if ((word >> 32) == kEventLost) continue;
+      size_t found = cursor;
+      while (found < events_.size() && !(matched[found] && same_event(events_[found], word)))
+        found += is_record(events_[found]) ? 3 : 1;
+      if (found >= events_.size()) continue;
+      bool record = (word >> 32) == kEventRecord && position + 2 < logged.size();
+      add(read, found, word, record ? logged[position + 1] : 0, record ? logged[position + 2] : 0);
+      cursor = found + (is_record(events_[found]) ? 3 : 1);
+      if (record) position += 2;
+    }
+    for (size_t i = 0; i < events_.size(); i += is_record(events_[i]) ? 3 : 1) {
+      if (matched[i]) continue;
+      bool record = is_record(events_[i]) && i + 2 < events_.size();
+      add(unread, i, events_[i], record ? events_[i + 1] : 0, record ? events_[i + 2] : 0);
+    }
+
+    std::set<uint32_t> keys;
+    for (const auto& entry : totals_) keys.insert(entry.first);
+    for (const auto& entry : read) keys.insert(entry.first);
+    for (const auto& entry : unread) keys.insert(entry.first);
+    for (const auto& entry : initial_records_) {
+      keys.insert(entry.first << 1);
+      keys.insert((entry.first << 1) | 1);
+    }
+    long compared = 0, skipped = 0;
+    for (uint32_t key : keys) {
+      uint32_t bucket = key >> 1;
+      bool drops = key & 1;
+      int64_t model_count = total(bucket, drops);
+      if (around_end_.count(bucket)) {
+        ++skipped;
+        continue;
+      }
+      Record final_record;
+      auto word0 = final_words_.find(bucket << 1), word1 = final_words_.find((bucket << 1) | 1);
+      if (word0 != final_words_.end() && word1 != final_words_.end()) {
+        final_record = Record::from_words(word0->second, word1->second);
+      } else {
+        auto initial = initial_records_.find(bucket);
+        if (initial != initial_records_.end()) final_record = initial->second;
+      }
+      int64_t host_count = read[key] + (drops ? final_record.drops : final_record.hits);
+      ++compared;
+      tally_.expect(host_count + unread[key] == model_count, "counters",
+                    "bucket " + std::to_string(bucket) + (drops ? " drops " : " hits ") + std::to_string(host_count) +
+                        " read by the host and " + std::to_string(unread[key]) + " in events not read, model " +
+                        std::to_string(model_count));
+    }
+    int64_t short_total = 0;
+    for (const auto& entry : unread) short_total += entry.second;
+    out_ << "check: " << compared << " full counts compared, " << short_total
+         << " counts in events not read, " << skipped << " counters written around the end of the log not compared\n";
+  }
+
+  // A drain may be refused only when the FIFO can have held the drain line. The words that
+  // can be in the FIFO at cycle c are at most the model's event words queued up to c (lost ones
+  // included) plus the LOST words, less the words popped before c * 11,111 ps, which is the
+  // earliest time of cycle c. A refusal below that bound breaks the drain rule.
+  void check_refused(const std::vector<uint64_t>& pops, size_t lost_words) {
+    if (core_reset_) return;
+    long checked = 0;
+    size_t queued = 0, popped = 0;
+    for (int64_t cycle : refused_cycles_) {
+      while (queued < events_cycle_.size() && events_cycle_[queued] <= cycle) ++queued;
+      while (popped < pops.size() && pops[popped] < uint64_t(cycle) * 11111) ++popped;
+      int64_t most = int64_t(queued) + int64_t(lost_words) - int64_t(popped);
+      ++checked;
+      tally_.expect(most + 16 >= kDrainLine, "drains",
+                    "drain refused at cycle " + std::to_string(cycle) + " with at most " + std::to_string(most) +
+                        " words in the event FIFO");
+    }
+    out_ << "check: " << checked << " refused drains, each with the FIFO possibly at the drain line\n";
   }
 
   static bool is_record(uint64_t word) { return (word >> 32) == kEventRecord; }

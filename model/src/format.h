@@ -63,6 +63,10 @@ constexpr uint32_t kEventDrain = 0x2;
 constexpr uint32_t kEventRecord = 0x3;
 constexpr uint32_t kEventLost = 0x4;
 
+// Event FIFO depth, and the words at which drains stop with every word in flight counted
+constexpr int kEventDepth = 4096;
+constexpr int kDrainLine = 2000;
+
 enum OpKind { kOpPacket = 0, kOpRefill = 1, kOpHostWrite = 2, kOpHostRead = 3 };
 
 // Register map

@@ -4,7 +4,7 @@ module meter_engine
   import mastiff_pkg::*;
 #(
   parameter int EVENT_DEPTH_LOG2 = 12,
-  parameter int DRAIN_RESERVE    = 256,
+  parameter int DRAIN_RESERVE    = 2048,
   parameter int REUSE_RESERVE    = 48
 ) (
   input  logic                   clk,
@@ -1015,7 +1015,8 @@ module meter_engine
                                    + 7'(bundle_late.valid[2]) + 7'(bundle_late.valid[3]) : 7'd0)
                     - 7'(word_out);
 
-      // Drains stay out of the reserve kept for wraps and records.
+      // Drains stay below the drain line, so the reserve above it can hold every wrap that a
+      // drain backlog builds up while the host meets its harvest duty.
       drain_room  <= 32'(fifo_count) + 32'(staged_words) + 32'd8
                    < 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE);
       record_room <= 32'(fifo_count) + 32'(staged_words) + 32'(4 * (OPS + 3))

@@ -191,6 +191,11 @@ module meter_tb;
   int drains_seen    = 0;
   int wraps_seen     = 0;
   int drops_seen     = 0;
+  int drains_refused = 0;
+
+  // Drains stop at this many words, with every word in flight counted
+  int drain_line;
+  initial drain_line = 4096 - dut.DRAIN_RESERVE - dut.REUSE_RESERVE;
 
   function automatic logic [BUCKET_W-1:0] make_bucket(input logic trie, input logic [5:0] range_number,
                                                        input logic [11:0] low);
@@ -334,16 +339,28 @@ module meter_tb;
         next.tokens = sum > int'(k0[18:0]) ? k0[18:0] : TOKEN_W'(sum);
         if (record.age != 4'hF) next.age = record.age + 1'b1;
 
-        // The tester keeps the event FIFO nearly empty, so every drain that is due must happen.
-        if (record.hits[14]) begin
-          next.hits[14] = 1'b0;
-          expected_events.push_back({EVENT_DRAIN, 12'd0, 1'b0, bucket[0]});
-          drains_seen++;
-        end
-        if (record.drops[14]) begin
-          next.drops[14] = 1'b0;
-          expected_events.push_back({EVENT_DRAIN, 12'd0, 1'b1, bucket[0]});
-          drains_seen++;
+        // A drain that is due may be refused only near the drain line, and a drain never takes
+        // the FIFO far past it. The line is checked with a margin, because the engine decides two
+        // cycles before the log and also counts the words still staged.
+        if (record.hits[14] || record.drops[14]) begin
+          if (log_record0.hits[14] == record.hits[14] && log_record0.drops[14] == record.drops[14]) begin
+            check(int'(event_count) + 80 >= drain_line,
+                  $sformatf("drain of bucket %h refused with %0d words in the FIFO", bucket[0], event_count));
+            drains_refused++;
+          end else begin
+            check(int'(event_count) <= drain_line + 16,
+                  $sformatf("drain of bucket %h done with %0d words in the FIFO", bucket[0], event_count));
+            if (record.hits[14]) begin
+              next.hits[14] = 1'b0;
+              expected_events.push_back({EVENT_DRAIN, 12'd0, 1'b0, bucket[0]});
+              drains_seen++;
+            end
+            if (record.drops[14]) begin
+              next.drops[14] = 1'b0;
+              expected_events.push_back({EVENT_DRAIN, 12'd0, 1'b1, bucket[0]});
+              drains_seen++;
+            end
+          end
         end
         reference[bucket[0]] = next;
         check(log_record0 == next, $sformatf("record of bucket %h after refill", bucket[0]));
@@ -410,19 +427,59 @@ module meter_tb;
   logic pop_enable = 1'b1;
   assign event_pop = event_rd_valid && pop_enable;
 
+  // Where losses are allowed, a WRAP that is missing from the FIFO is skipped. The skipped
+  // count, the lost pulses and the sum of the LOST words must then agree exactly.
+  bit losses_allowed = 1'b0;
+  int lost_pulses    = 0;
+  int lost_reported  = 0;
+  int lost_words     = 0;
+  int wraps_skipped  = 0;
+
+  // Take the head into a variable, because Icarus 13 cannot select bits of a queue element.
+  function automatic bit head_is_wrap;
+    logic [35:0] head;
+    head = expected_events[0];
+    return head[35:32] == EVENT_WRAP;
+  endfunction
+
+  // The two words after a RECORD header are record words, whatever their top bits say.
+  int record_words_left = 0;
+
   always @(posedge clk) begin
     if (rst_n && event_pop) begin
-      check(expected_events.size() != 0, $sformatf("unexpected event %h", event_rd_data));
-      if (expected_events.size() != 0)
-        check(expected_events.pop_front() == event_rd_data, $sformatf("event word %h", event_rd_data));
+      if (record_words_left != 0) begin
+        record_words_left--;
+        check(expected_events.size() != 0, $sformatf("unexpected record word %h", event_rd_data));
+        if (expected_events.size() != 0)
+          check(expected_events.pop_front() == event_rd_data, $sformatf("record word %h", event_rd_data));
+      end else if (event_rd_data[35:32] == EVENT_LOST) begin
+        check(losses_allowed, $sformatf("LOST word %h", event_rd_data));
+        lost_reported += int'(event_rd_data[31:0]);
+        lost_words++;
+      end else begin
+        while (losses_allowed && expected_events.size() != 0 && expected_events[0] != event_rd_data &&
+               head_is_wrap()) begin
+          void'(expected_events.pop_front());
+          wraps_skipped++;
+        end
+        check(expected_events.size() != 0, $sformatf("unexpected event %h", event_rd_data));
+        if (expected_events.size() != 0)
+          check(expected_events.pop_front() == event_rd_data, $sformatf("event word %h", event_rd_data));
+        if (event_rd_data[35:32] == EVENT_RECORD) record_words_left = 2;
+      end
     end
-    if (rst_n && event_lost) check(1'b0, "event lost");
+    if (rst_n && event_lost) begin
+      lost_pulses++;
+      if (!losses_allowed) check(1'b0, "event lost");
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Refill pacer with the walker's accumulator
 
   logic [BUCKET_W-1:0] refill_set [0:SET_SIZE-1];
+  logic [BUCKET_W-1:0] refill_cycle [$];
+  int                  refill_cycle_next = 0;
   int                  refill_set_size = 0;
   longint              phase = 0;
   bit                  refill_enable = 1'b0;
@@ -459,7 +516,12 @@ module meter_tb;
           logic [BUCKET_W-1:0] bucket;
           phase = phase - REFILL_MODULO;
           check(!(refill_valid && !refill_ready), "refill request not taken within one interval");
-          bucket = refill_set[$urandom_range(refill_set_size - 1)];
+          if (refill_cycle.size() != 0) begin
+            bucket = refill_cycle[refill_cycle_next % refill_cycle.size()];
+            refill_cycle_next++;
+          end else begin
+            bucket = refill_set[$urandom_range(refill_set_size - 1)];
+          end
           refill_valid  <= 1'b1;
           refill_bucket <= bucket;
           sent_refill.push_back(bucket);
@@ -992,6 +1054,183 @@ module meter_tb;
     refill_enable = 1'b1;
   endtask
 
+  // Wrap bursts on top of a drain backlog. A pool of buckets with both counters above 16,384 is
+  // refilled with no harvest until the engine refuses their drains, which leaves the FIFO at the
+  // drain line. Frames then hit target buckets preset close to the wrap, while the refills go on
+  // over the pool and the targets and are refused. Every target profile has no tokens, so each
+  // frame counts a hit and a drop on both of its buckets. No word is read until the end.
+  localparam int TARGET_RANGE = 40;
+  localparam int POOL_RANGE   = 41;
+  localparam int POOL_SIZE    = 1024;
+  localparam int BURST_PROFILE = 60;
+
+  task automatic setup_burst_tables;
+    logic bank_before;
+    bank_before = active_bank;
+    for (int bank = 0; bank < 2; bank++) begin
+      active_bank = !1'(bank);
+      profile_k0[bank][BURST_PROFILE] = 32'd0;
+      profile_k1[bank][BURST_PROFILE] = 32'd1;
+      write_profile(BURST_PROFILE, 32'd0, 32'd1);
+      for (int trie = 0; trie < 2; trie++) begin
+        range_map[bank][trie][TARGET_RANGE] = 6'(BURST_PROFILE);
+        range_map[bank][trie][POOL_RANGE]   = 6'(BURST_PROFILE);
+        write_range(trie, TARGET_RANGE, BURST_PROFILE);
+        write_range(trie, POOL_RANGE, BURST_PROFILE);
+      end
+    end
+    active_bank = bank_before;
+  endtask
+
+  task automatic stream_wrap_burst(input string title, input int frames, input int targets,
+                                   input int preset, input int reads, input bit lossy);
+    meter_record_t record;
+    logic [BUCKET_W-1:0] pool [$];
+    int wraps_before;
+    int refused_before;
+    int lost_before;
+    int reported_before;
+    int skipped_before;
+    int words_before;
+    int stable;
+    int last_count;
+    int filled;
+    int start;
+    int flood_time;
+    int wraps;
+    int expected_wraps;
+    $display("stream: wrap burst, %s", title);
+    wait_idle();
+    refill_enable = 1'b0;
+    repeat (40) @(posedge clk);
+    wait_idle();
+    setup_burst_tables();
+
+    // Preset the pool and the targets
+    for (int index = 0; index < POOL_SIZE; index++) begin
+      for (int trie = 0; trie < 2; trie++) begin
+        record = random_record();
+        record.tokens = '0;
+        record.hits   = COUNT_W'(20000);
+        record.drops  = COUNT_W'(20000);
+        preload(make_bucket(1'(trie), 6'(POOL_RANGE), 12'(index)), record);
+        pool.push_back(make_bucket(1'(trie), 6'(POOL_RANGE), 12'(index)));
+      end
+    end
+    for (int index = 0; index < targets; index++) begin
+      for (int trie = 0; trie < 2; trie++) begin
+        record = random_record();
+        record.tokens = '0;
+        record.hits   = COUNT_W'(preset);
+        record.drops  = COUNT_W'(preset);
+        preload(make_bucket(1'(trie), 6'(TARGET_RANGE), 12'(index)), record);
+      end
+    end
+
+    // Fill the FIFO with drains until they are refused
+    pop_enable      = 1'b0;
+    losses_allowed  = lossy;
+    wraps_before    = wraps_seen;
+    refused_before  = drains_refused;
+    lost_before     = lost_pulses;
+    reported_before = lost_reported;
+    skipped_before  = wraps_skipped;
+    words_before    = lost_words;
+    refill_cycle    = pool;
+    refill_cycle_next = 0;
+    refill_enable   = 1'b1;
+    stable     = 0;
+    last_count = -1;
+    while (stable < 400) begin
+      @(posedge clk);
+      if (int'(event_count) == last_count) stable++;
+      else stable = 0;
+      last_count = int'(event_count);
+    end
+    filled = int'(event_count);
+    $display("  drains stop at %0d words (drain line %0d), %0d refused so far", filled, drain_line,
+             drains_refused - refused_before);
+    check(filled >= drain_line - 16 && filled <= drain_line + 16 && drains_refused > refused_before,
+          $sformatf("FIFO held at the drain line by refused drains (%0d words)", filled));
+
+    // Refill the targets and the pool during the burst
+    refused_before = drains_refused;
+    refill_cycle.delete();
+    for (int index = 0; index < targets && index < 256; index++) begin
+      refill_cycle.push_back(make_bucket(1'b0, 6'(TARGET_RANGE), 12'(index)));
+      refill_cycle.push_back(make_bucket(1'b1, 6'(TARGET_RANGE), 12'(index)));
+      refill_cycle.push_back(pool[index]);
+    end
+    refill_cycle_next = 0;
+
+    // Queue the host record reads
+    for (int index = 0; index < reads; index++)
+      host_op(1'b0, make_bucket(1'b0, 6'(POOL_RANGE), 12'(index)), '0);
+
+    // Send the frames, both ports back to back
+    start = int'(cycle);
+    for (int index = 0; index < frames; index++)
+      send_packet(1'(index % 2), 1'b1, make_bucket(1'b0, 6'(TARGET_RANGE), 12'(index % targets)),
+                  1'b1, make_bucket(1'b1, 6'(TARGET_RANGE), 12'(index % targets)), 0);
+    while (sent_port0.size() != 0 || sent_port1.size() != 0 || sent_host.size() != 0) @(posedge clk);
+    flood_time = int'(cycle) - start;
+    repeat (100) @(posedge clk);
+    wraps = wraps_seen - wraps_before;
+    expected_wraps = 0;
+    for (int index = 0; index < targets; index++) begin
+      int touches;
+      touches = frames / targets + (index < frames % targets ? 1 : 0);
+      expected_wraps += 4 * ((preset + touches) / 32768);
+    end
+    $display("  %0d frames in %0d cycles, %0d host reads, %0d wraps, %0d drains refused",
+             frames, flood_time, reads, wraps, drains_refused - refused_before);
+    $display("  %0d words in the FIFO, %0d lost", event_count, lost_pulses - lost_before);
+    check(wraps == expected_wraps, $sformatf("%0d wraps, %0d expected", wraps, expected_wraps));
+    // Targets hit once wrap before the walker reaches them, so only repeated hits keep drains due.
+    if (frames > 2 * targets)
+      check(drains_refused - refused_before >= 32,
+            $sformatf("drains refused during the burst (%0d)", drains_refused - refused_before));
+    check(flood_time < 30 * frames, "frames keep flowing at two-port line rate");
+    if (!lossy) check(lost_pulses == lost_before, $sformatf("%0d events lost", lost_pulses - lost_before));
+    else        check(lost_pulses > lost_before, "the FIFO overflowed");
+
+    // Read the FIFO dry. Any loss has failed above already, so the reader may skip it here.
+    refill_cycle.delete();
+    refill_enable  = 1'b0;
+    losses_allowed = 1'b1;
+    pop_enable     = 1'b1;
+    stable = 0;
+    while (stable < 200) begin
+      @(posedge clk);
+      if (event_count == '0 && !event_rd_valid) stable++;
+      else stable = 0;
+    end
+    while (expected_events.size() != 0 && head_is_wrap()) begin
+      void'(expected_events.pop_front());
+      wraps_skipped++;
+    end
+    $display("  harvest: %0d lost pulses, %0d reported in %0d LOST words, %0d wraps missing",
+             lost_pulses - lost_before, lost_reported - reported_before, lost_words - words_before,
+             wraps_skipped - skipped_before);
+    check(lost_reported - reported_before == lost_pulses - lost_before &&
+          wraps_skipped - skipped_before == lost_pulses - lost_before,
+          "every lost wrap is counted exactly once in the LOST words");
+    losses_allowed = 1'b0;
+    wait_idle();
+    refill_enable = 1'b1;
+  endtask
+
+  // Run the wrap bursts
+  task automatic stream_wrap_bursts;
+    // Review case C6, no harvest at all
+    stream_wrap_burst("8,704 frames over 128 + 128 buckets preset to 32,700", 8704, 128, 32700, 0, 1'b0);
+    // The largest burst that the harvest duty allows, 1,676 wraps and 16 record reads
+    stream_wrap_burst("419 frames over 419 + 419 buckets preset to 32,767 and 16 record reads",
+                      419, 419, 32767, 16, 1'b0);
+    // Past the reserve with no harvest, so wraps are lost and must be counted exactly
+    stream_wrap_burst("1,024 frames over 1,024 + 1,024 buckets preset to 32,767", 1024, 1024, 32767, 0, 1'b1);
+  endtask
+
   task automatic check_final;
     int records;
     records = 0;
@@ -1036,6 +1275,8 @@ module meter_tb;
     wait_idle();
     stream_reserve();
     wait_idle();
+    stream_wrap_bursts();
+    wait_idle();
   endtask
 
   initial begin
@@ -1060,7 +1301,7 @@ module meter_tb;
     refill_enable = 1'b1;
     host_running  = 1'b1;
 
-    if ($test$plusargs("reuse_only") || $test$plusargs("reserve_only")) begin
+    if ($test$plusargs("reuse_only") || $test$plusargs("reserve_only") || $test$plusargs("burst_only")) begin
       for (int index = 0; index < SET_SIZE; index++) begin
         bucket_set[0][index] = make_bucket(1'b0, 6'(index), 12'h800);
         bucket_set[1][index] = make_bucket(1'b1, 6'(index), 12'h800);
@@ -1068,8 +1309,9 @@ module meter_tb;
         preload(bucket_set[1][index], random_record());
       end
       use_sets(SET_SIZE);
-      if ($test$plusargs("reserve_only")) stream_reserve();
-      else                                stream_reuse();
+      if ($test$plusargs("reserve_only"))    stream_reserve();
+      else if ($test$plusargs("burst_only")) stream_wrap_bursts();
+      else                                   stream_reuse();
     end else if ($test$plusargs("pacing_only")) begin
       stream_refill_pacing(1500);
     end else begin

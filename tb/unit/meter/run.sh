@@ -1,6 +1,7 @@
 #!/bin/sh
 # Meter engine unit test in Icarus and Verilator, and copies of the engine with the reuse order,
-# the refill issue or the reuse room broken, which must fail. Usage: run.sh [icarus|verilator|mutant|all]
+# the refill issue, the reuse room or the event room broken, which must fail.
+# Usage: run.sh [icarus|verilator|mutant|all]
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -90,6 +91,12 @@ if [ "$SIMULATORS" = mutant ] || [ "$SIMULATORS" = all ]; then
      s/select_pairs  = refill_valid ? 2'd1/select_pairs = refill_valid \&\& !candidate_valid ? 2'd1/" +pacing_only
   run_mutant reuse_waits "the reuse list waits for room in the whole event FIFO" \
     "s/      reuse_take     = 1'b1;/      reuse_take     = record_room;/" +reserve_only
+  run_mutant small_reserve "the wrap reserve is 256 words, as before the harvest duty" \
+    "s/  parameter int DRAIN_RESERVE    = 2048,/  parameter int DRAIN_RESERVE    = 256,/" +burst_only
+  run_mutant early_drain_stop "drains stop 512 words below the drain line" \
+    "s/< 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE);/< 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE - 512);/" +burst_only
+  run_mutant lost_uncounted "a lost wrap is not counted" \
+    "s/          lost_count   <= lost_count + 1'b1;/          lost_count   <= lost_count;/" +burst_only
 fi
 
 exit $status
