@@ -114,8 +114,8 @@ model:
 	$(MAKE) -C murphi
 
 # Release runs outside CI, side by side, each into its own log: both simulators, every seed, coverage,
-# the four-state and netlist runs, the full-size case and the ordering models
-FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-model full-use
+# the four-state and netlist runs, the full-size case, the long top-level cases and the ordering models
+FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-cases full-model full-use
 
 full:
 	@echo "full: $(FULL_PARTS), logs in $(LOGS)/full-*.log"
@@ -147,6 +147,12 @@ full-size: full-prep
 
 full-model: full-prep
 	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) model | tee $(LOGS)/full-summary-model.txt
+
+full-cases: full-prep
+	@test -f tb/top/full_cases.txt || { echo "full-cases: tb/top/full_cases.txt missing"; exit 1; }
+	@flow/run_logged.sh $@ $(LOGS)/$@.log sh -c "grep -v '^#' tb/top/full_cases.txt | \
+	  xargs -P $(JOBS) -I{} flow/run_logged.sh 'long case {}' $(LOGS)/long-{}.log tb/top/run.sh {}" \
+	  | tee $(LOGS)/full-summary-cases.txt
 
 full-use: full-prep
 	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) unit-use | tee $(LOGS)/full-summary-use.txt
