@@ -199,6 +199,8 @@ and ``full`` preloads the SRAM images.
      - ``port frame command``: a host action when that frame of that port has started
    * - ``start_us``, ``watchdog_ms``
      - start of the traffic (default from the host setup estimate), watchdog timeout written after arming
+   * - ``bench`` (repeatable)
+     - a requirement of the top-level testbench, ignored by the model (see the verification plan)
 
 .. list-table:: Traffic options
    :header-rows: 1
@@ -243,8 +245,12 @@ and ``full`` preloads the SRAM images.
    * - ``reset core|tx|rxN``
      - pulse the domain reset through ``RESET``, then access ``ID`` and ``SCRATCH``. After a core reset the
        tables are committed twice (see below).
-   * - ``rxstop P US``, ``pllfail tx|core US``
-     - stop a receive clock or drop a PLL lock
+   * - ``rxstop P US``, ``pllfail tx|core US [stop]``
+     - stop a receive clock, or drop a PLL lock, with its output clocks stopped too when ``stop`` is given.
+       After a core PLL failure the host waits for the lock and the core domain, then commits the tables
+       twice as after a core reset.
+   * - ``write_record B|walker+N [tokens=T hits=H drops=D age=A peak=P]``
+     - write a meter record through ``METER_CMD``, unnamed fields 0
    * - ``events``, ``read_record B``, ``wait US``, ``raw <line>``
      - harvest the event FIFO, read a record, wait, or any host script line
 
@@ -288,6 +294,15 @@ after a commit aim at the new prefixes. The host script ends by waiting for the 
      - a commit that gives three buckets to new prefixes, and a record read
    * - ``pll_fail``
      - the transmit PLL loses lock in mid-traffic, the box goes to bypass, and the host re-arms it
+   * - ``pll_stop``, ``watchdog_lapse``
+     - both PLLs fail with their clocks stopped, and a watchdog that is never kicked, each timed to the relay
+   * - ``meter_torn_record``, ``commit_reuse_two_ports``
+     - the counterexamples of the ordering models at the top level
+   * - ``decision_timeout``
+     - a core reset followed by silence, so the last frame times out
+   * - ``drain_reserve``
+     - preloaded counters past the drain threshold fill the event FIFO to its reserve before a reuse commit,
+       outside CI
    * - ``full``
      - 256K prefixes per trie (``random24`` and ``random32``), all ports at line rate for 112 ms, outside CI
 
@@ -355,10 +370,13 @@ below apply to that case only.
   up to 8) is accepted when the operation and the next three of its port all match the frames that it implies,
   and the log notes every change.
 * After a core reset an operation may start from the record before the last logged one, because a computed write
-  that was not yet issued is lost, and the log notes every such case.
-* After a PLL failure, frames sent in bypass are accepted whatever their decision.
+  that was not yet issued is lost, and the log notes every such case. For the same reason the final record of a
+  bucket whose last operation came within 400 cycles before the walker restarted may be the record before it.
+* After a PLL failure, or in a case that sets a watchdog timeout, frames sent in bypass are accepted whatever
+  their decision.
 
-A core reset makes bank 0 active and keeps the tables of both banks. The checker fails when the first refill after
+A core reset makes bank 0 active and keeps the tables of both banks. A core PLL failure counts as a core reset at
+its ``PLLFAIL`` line. The checker fails when the first refill after
 the walker restarts at bucket 0 shows bank 1. ``gen`` commits the tables twice after a core reset, writing every
 entry that is non-zero or differs in either bank, so that both banks hold them again.
 

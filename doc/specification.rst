@@ -990,8 +990,9 @@ The top-level cases are described in the verification plan. The cases below come
 the Murphi models. Each must pass in the meter engine's unit testbench or the top-level testbench. The meter
 engine's unit testbench runs commit_reuse_two_ports, commit_reuse_in_engine and commit_reuse_idle, with the
 two ports' queues in front of the merge held as the lookup path holds them. The host unit testbench checks
-the rule of commit_back_to_back_reuse, that busy stays set until the reuse list has run. The other cases have
-not been written yet.
+the rule of commit_back_to_back_reuse, that busy stays set until the reuse list has run. The top-level
+testbench runs meter_torn_record, which also issues reads ahead of older writes and host writes between packet
+operations on the same bucket, and commit_reuse_two_ports. commit_write_while_busy has not been written yet.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,9 @@ Models
        transactions. It drives IO on the falling edge, and it samples read nibble *k* of a transaction on rising
        edge 14 + *k*, one full period after the target launched it. RXSTOP and PLLFAIL start their event and
        the script goes on at once. PLLFAIL drops LOCK of the PLL model (``sim_unlock``) while its clocks keep
-       running. Writes ``host.log`` and ``events.log``.
+       running, and ``PLLFAIL <tx|core> <us> stop`` also stops the PLL's output clocks (``sim_stop``). The model
+       notes the end of every write to WDOG_KICK, WDOG_TIMEOUT and CONTROL with arm set, for the fail-open
+       figure. Writes ``host.log`` and ``events.log``.
 
 The board traces and the SRAM figures below are assumed typical values, and they are parameters of the models.
 
@@ -92,7 +94,9 @@ check reports a failure or no summary line. ``TB_TIMEOUT_US`` sets the simulatio
 ``make test`` runs every case listed in ``tb/top/ci_cases.txt``.
 
 The testbench also writes ``meter.log``, one line per operation that the meter engine logs, taken from the engine's
-log port by a hierarchical reference. The cycle count in it is the number of core clock edges since time 0.
+log port by a hierarchical reference. The port is sampled 1 ps after each core clock edge, so an operation
+computed on the last edge before a core PLL stops its clock is still logged. The cycle count in it is the number
+of core clock edges since time 0, up to the one that presented the operation.
 At the end of a run the log is closed first. Every logged operation except a host read writes both words of each
 bucket it hits, so the testbench counts those writes and dumps ``meter_final.hex`` at the moment the meter SRAM has
 received exactly that many. The dump then holds every logged operation and nothing later.
@@ -101,6 +105,26 @@ The host script format has one command beyond the exchange format, ``ABORT <W|R>
 raises CS_N in the middle of the command (after 1 SCLK cycle), address (4), dummy (10, reads only) or data phase
 (10 for a write, 18 for a read). An aborted write must change nothing and an aborted read of EVENT_HI must not
 pop, which the next ``R`` or ``EVENTS`` line shows.
+
+A case file can also name requirements of the testbench in ``bench`` lines, which the model copies into
+``case.txt`` and otherwise ignores. An unknown ``bench`` line stops the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Line
+     - Requirement
+   * - ``bench = fail_open tx|core|watchdog``
+     - the run must give a ``fail_open`` figure for that failure
+   * - ``bench = decision_timeout P``
+     - runs the ``decision_timeout`` check on the last frame of inspected port P
+   * - ``bench = meter_overlap``
+     - ``meter_reads`` must count at least one read ahead of an older write
+   * - ``bench = tx_abort``
+     - ``tx_abort`` must see at least one frame aborted with TX_ER
+   * - ``bench = rx_reset_end``
+     - ``rx_reset_end`` must time at least one frame
 
 Testbench checks
 ----------------
@@ -135,6 +159,29 @@ pins show, and it writes one line per check into ``summary.txt``.
        until 100 us after its end.
    * - ``meter_dump``
      - The meter SRAM receives the writes of every logged operation within 5 us of the end of the run.
+   * - ``fail_open``
+     - Both ``relay_inline`` bits fall within 1 ms of each PLL lock loss (the PLLFAIL start) and of each nominal
+       watchdog lapse, which is WDOG_TIMEOUT ms after the end of the last kick, timeout write or arm. The box
+       must be inline when the failure starts. A release up to 50 us before the nominal lapse counts as the
+       watchdog's, because the oscillator can run fast. The line is written when a failure happened or the
+       case asks for a figure, and it gives the worst time of each kind.
+   * - ``decision_timeout``
+     - The last frame of the port is not sent, and the last lost-decision pulse of its pair (the forwarder's
+       ``count_lost``, by a hierarchical reference) comes 6.1 to 6.4 us after the frame's first byte at the
+       pins. The 0.1 us above the specification's 6.3 us covers the receive path from the pins to the hold
+       buffer. RTL only, so a netlist run that asks for it fails.
+   * - ``meter_reads``
+     - At the meter SRAM pins no write of a bucket falls between the reads of its word 0 and word 1, which is
+       the rule the meter engine uses against a torn record. The line also counts reads of word 0 issued
+       while an earlier read of the same bucket, at most 64 cycles older, still waits for its write. Such a
+       read is ahead of an older write, so the operation must take the in-flight record.
+   * - ``tx_abort``
+     - No transmitted frame carries more than 4 bytes with TX_EN and TX_ER both asserted, so an aborted frame
+       ends within 4 byte times of its first error byte.
+   * - ``rx_reset_end``
+     - When the receive reset of port n (``rx_arst_n``, RTL only) asserts while the port that sends port n's
+       frames has TX_EN high, TX_EN is low at a rising TXC edge within 15 byte times (120 ns). The line is
+       written when such a frame was timed or the case asks for one.
 
 A run that hits the time-out writes ``FAIL timeout``.
 
@@ -173,14 +220,15 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
      - DR-3
    * - ``reset_rx``
      - Receive-domain resets of an inspected and a protected port. Other ports are not disturbed and frame
-       numbers continue.
+       numbers continue. The frames being sent at the resets are timed by ``rx_reset_end``.
      - DR-3, S5
    * - ``reset_qspi``
      - Back-to-back register writes and reads, transactions aborted in each phase, an event harvest and a record
        read during line-rate traffic.
      - DR-2
    * - ``rxc_stop``
-     - RXC of an inspected and a protected port stops in mid-traffic and returns.
+     - RXC of an inspected and a protected port stops in mid-traffic and returns. The frames aborted at the
+       stops are checked by ``tx_abort``.
      - DR-3
    * - ``length_mismatch``
      - Frames longer and shorter than their IPv4 total length on a byte-unit profile.
@@ -199,8 +247,37 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
      - S4
    * - ``pll_fail``
      - The transmit PLL loses lock in mid-traffic. The box goes to bypass and passes frames unmetered, and
-       metering resumes after the host re-arms it.
+       metering resumes after the host re-arms it. Gives the fail-open figure of the transmit PLL.
      -
+   * - ``pll_stop``
+     - The transmit PLL and later the core PLL lose lock with their output clocks stopped for 20 us. After the
+       core failure the host waits for the core domain, commits the tables twice and re-arms. Gives the
+       fail-open figures of both PLLs with stopped clocks.
+     -
+   * - ``watchdog_lapse``
+     - WDOG_TIMEOUT is set to 1 ms and never kicked while 1,518-byte frames flow on both inspected ports.
+       Gives the fail-open figure of the watchdog.
+     -
+   * - ``meter_torn_record``
+     - Both inspected ports flood one source prefix with aligned minimum frames, so two packet operations on
+       one bucket issue every 60 cycles a few cycles apart. The refill walker's operation on that bucket is
+       computed 2 cycles after such a pair, and five host writes of the record fall between packet
+       operations. ``meter_reads`` must count reads ahead of older writes and see no torn read.
+     - M1
+   * - ``commit_reuse_two_ports``
+     - Two reuse commits at line rate. Port 0 sends frames that hit two /32 prefixes with six-read walks
+       (five nodes and a leaf), and port 2 alternates misses and hits, so old-epoch frames of one port are
+       still walking while new-epoch frames of the other wait.
+     - M2
+   * - ``decision_timeout``
+     - A core reset at the second last frame of port 0, with no traffic after it. The last frame has no
+       decision and must be dropped as a lost decision 6.1 to 6.3 us after its first byte.
+     - C3
+   * - ``drain_reserve``
+     - 2,000 buckets preloaded past the drain threshold in both counters, a spread flood at line rate on both
+       ports, and a commit with 16 reused buckets once the DRAIN words have filled the event FIFO to its
+       reserve. The commit must complete and no frame may lose its decision. Outside CI (about 6 minutes).
+     - C5
    * - ``full``
      - 256K prefixes per trie at full line rate for more than one refill pass, outside CI.
      - DR-7
@@ -248,7 +325,8 @@ Planted faults in the testbench checks
 --------------------------------------
 
 ``tb/top/plant.sh`` shows that each testbench check can fail. It runs a case once per planted fault, selected by
-the plusarg ``+PLANT=<check>``, and it passes only if every run fails with the expected ``FAIL`` line.
+the plusarg ``+PLANT=<check>``, four at a time, and it passes only if every run fails with the expected ``FAIL``
+line.
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +350,28 @@ the plusarg ``+PLANT=<check>``, and it passes only if every run fails with the e
    * - ``unknown_control``
      - ``vlan_padded`` (Icarus)
      - ``relay_inline`` is forced unknown for 1 ns, so ``no_unknown_controls`` must fail.
+   * - ``fail_open``
+     - ``pll_fail``
+     - The limit drops to 100 ns, so ``fail_open`` must fail.
+   * - ``decision_timeout``
+     - ``decision_timeout``
+     - The measured time grows by 1 us, so ``decision_timeout`` must fail.
+   * - ``meter_reads``
+     - ``meter_torn_record``
+     - Word 1 is taken as the first read of a bucket, so the writes between operations look torn.
+   * - ``tx_abort``
+     - ``reset_rx``
+     - No TX_ER byte is allowed, so the frames aborted at the resets fail ``tx_abort``.
+   * - ``rx_reset_end``
+     - ``reset_rx``
+     - The limit drops to 1 byte time, so ``rx_reset_end`` must fail.
 
 Results
 -------
 
-These runs were made on the design as integrated on this branch, with Verilator 5.046 and Icarus 13.
+These runs were made on the design as integrated on this branch, with Verilator 5.046 and Icarus 13. The
+last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads``, ``tx_abort`` and
+``rx_reset_end`` are new. The failures are open findings, and the cases stay in the list.
 
 .. list-table::
    :header-rows: 1
@@ -289,85 +384,115 @@ These runs were made on the design as integrated on this branch, with Verilator 
      - Notes
    * - ``line_rate``
      - pass
-     - 1.32 / 1.21
-     - 33,258 passed
+     - 1.32 / 1.23
+     - 33,260 passed
      -
    * - ``flood_64``
      - pass
-     - 1.04 / 1.04
-     - 18,018 passed
-     -
+     - 1.06 / 1.07
+     - 18,020 passed
+     - 300 reads ahead of an older write
    * - ``flood_1518``
      - pass
-     - 1.03 / 1.03
-     - 16,582 passed
+     - 1.05 / 1.05
+     - 16,590 passed
      -
    * - ``commit_mid_traffic``
      - pass
-     - 1.42 / 1.42
-     - 23,572 passed
+     - 1.43 / 1.42
+     - 23,580 passed
      -
    * - ``reset_core``
      - pass
-     - 1.31 / 1.50
-     - 15,001 passed
+     - 1.32 / 1.49
+     - 15,011 passed
      -
    * - ``reset_tx``
      - pass
-     - 1.64 / 1.61
+     - 1.64 / 1.62
      - 22,804 passed
      -
    * - ``reset_rx``
      - pass
-     - 1.66 / 1.63
-     - 15,424 passed
-     - 2 frames aborted with TX_ER at the resets
+     - 1.67 / 1.65
+     - 15,427 passed
+     - 2 frames aborted at the resets with 1 TX_ER byte each, TX_EN low 93 ns after the reset
    * - ``reset_qspi``
      - pass
-     - 1.57 / 1.54
-     - 14,963 passed
+     - 1.55 / 1.54
+     - 14,965 passed
      - refill pacing off by at most 8 cycles
    * - ``rxc_stop``
-     - pass
-     - 1.55 / 1.53
-     - 15,643 passed
-     - 2 frames aborted with TX_ER, 750 and 925 bytes long
+     - fail
+     - 1.55 / 1.54
+     - 15,645 passed, 1 failed
+     - ``tx_abort``: frames of 752 and 925 bytes aborted, 861 TX_ER bytes in one
    * - ``length_mismatch``
      - pass
-     - 1.70 / 1.68
-     - 17,976 passed
+     - 1.70 / 1.69
+     - 17,978 passed
      -
    * - ``latency``
      - pass
-     - 1.99 / 2.00
-     - 21,310 passed
+     - 1.98 / 2.00
+     - 21,282 passed
      -
    * - ``vlan_padded``
      - pass
-     - 1.58 / 1.86
-     - 11,108 passed
+     - 1.61 / 1.89
+     - 11,110 passed
      -
    * - ``spread_flood_drain``
      - pass
-     - 1.37 / 1.36
-     - 17,932 passed
+     - 1.39 / 1.34
+     - 17,934 passed
      -
    * - ``bucket_reuse``
      - pass
-     - 1.26 / 1.27
-     - 12,767 passed
+     - 1.25 / 1.27
+     - 12,775 passed
      -
    * - ``pll_fail``
      - pass
-     - 1.44 / 1.41
-     - 18,938 passed
+     - 1.44 / 1.40
+     - 18,947 passed
+     - relays released 280 ns after the transmit PLL lost lock
+   * - ``meter_torn_record``
+     - pass
+     - 1.07 / 1.08
+     - 14,610 passed
+     - 241 reads ahead of an older write, none torn
+   * - ``commit_reuse_two_ports``
+     - pass
+     - 1.64 / 1.61
+     - 14,528 passed
      -
+   * - ``decision_timeout``
+     - pass
+     - 1.64 / 1.63
+     - 7,632 passed
+     - last frame dropped 6,203 ns after its first byte, 3 lost decisions
+   * - ``pll_stop``
+     - fail
+     - 1.57 / 1.53
+     - 21,090 passed, 6 failed
+     - relays released 266 ns (transmit) and 288 ns (core) after the failures; 6 record checks fail after the core clock stop
+   * - ``watchdog_lapse``
+     - pass
+     - 1.42 / 1.40
+     - 49,953 passed
+     - relays released 313 ns after the nominal lapse, 176,863 ns with ``+OSC_SCALE=0.85``
+   * - ``drain_reserve``
+     - pass
+     - 1.85 / 1.90
+     - 135,907 passed
+     - EVENT_COUNT 3,784 before the commit, busy clear 2.4 us after the COMMIT write, 3,784 DRAIN words, no LOST word; 299 s
 
-Every case reported 0 failed in the model check and a ``PASS`` on every testbench line. ``reset_qspi`` had
+Every other case reported 0 failed in the model check and a ``PASS`` on every testbench line. ``reset_qspi`` had
 failed one check on an earlier meter engine, where one refill operation left 13 cycles late while both
-inspected ports ran at line rate; a waiting refill now takes the next issue slot. A case takes 10 to 65 s in
-Verilator, 14 to 28 us of simulated time per second, plus about 40 s when the design has changed and the
-simulator is rebuilt.
+inspected ports ran at line rate; a waiting refill now takes the next issue slot. A case takes 20 to 110 s in
+Verilator on a loaded machine, plus about 40 s when the design has changed and the simulator is rebuilt. The 20
+CI cases took 287 s four at a time, and ``drain_reserve`` takes about 6 minutes, so it runs outside CI.
 
 .. list-table::
    :header-rows: 1
@@ -376,13 +501,13 @@ simulator is rebuilt.
    * - Run
      - Result
    * - Model self-tests, Icarus and Verilator
-     - SRAM 23 passed (22 in Verilator, which has no contention check), PHY 31 passed, quad-SPI 14 passed,
+     - SRAM 23 passed (22 in Verilator, which has no contention check), PHY 31 passed, quad-SPI 15 passed,
        0 failed
    * - Model self-tests with planted faults
      - every test fails (SRAM 7 in Icarus and 6 in Verilator, PHY 15, quad-SPI 3 failures)
    * - Planted faults in the testbench checks
-     - all five caught
-   * - Line coverage, 15 CI cases
+     - all ten caught
+   * - Line coverage, the first 15 CI cases
      - 97.2% of 1,963 RTL line points (target 90%), lowest file ``supervisor.sv`` at 90.9%, every case passing
    * - Netlist smoke run, ``vlan_padded`` in Verilator
      - passes: 120 and 120 frames out, 7 of 7 testbench checks, 280 of 280 compared lines equal to the RTL run.
@@ -398,9 +523,23 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- When RXC stops or a receive domain is reset while its frame is being sent, the forwarder keeps TX_EN high with
-  TX_ER for up to 925 byte times, although the frames are 64 bytes long. The frame is aborted correctly, but the
-  port is blocked for about 7 us.
+- When RXC stops while its frame is being sent, the forwarder keeps TX_EN high with TX_ER for up to 925 byte
+  times, although the frames are 64 bytes long. ``rxc_stop`` fails ``tx_abort`` on it (861 TX_ER bytes in one
+  frame).
+- A core PLL failure that stops the clocks corrupts the meter records of the SRAM writes in flight. The SRAM
+  clock runs 270 degrees after ``core_clk`` from the same PLL, so the SRAM edge that belongs to the last
+  ``core_clk`` edge before the stop is lost, and after the restart those writes take the data of their
+  neighbours. ``pll_stop`` fails 6 record checks on it.
+- The watchdog counts milliseconds of the on-chip oscillator. At the assumed slow corner (``+OSC_SCALE=0.85``)
+  a 1 ms timeout releases the relays 177 us after the nominal lapse, and from a timeout of 6 ms the delay
+  exceeds 1 ms. Only the 1 ms timeout was run.
+- ``decision_timeout`` and ``rx_reset_end`` take internal signals by hierarchical reference, so they do not run
+  on the netlist.
+- ``meter_torn_record`` puts the refill of the flooded bucket 2 cycles after two packet operations, which is
+  the order of the specification's counterexample with packets in place of the first refill. A second refill
+  of one bucket within a few cycles cannot happen at the top level, because the walker reaches each bucket once
+  per pass.
+- ``watchdog_lapse`` lets the checker accept any frame sent in bypass, so frames that the meter dropped before
+  the lapse are not checked against their decisions.
 - The PHY models ignore ``phy_rst_n``.
 - The ``full`` case has not been run. Its traffic lasts about 112 ms, which takes about two hours in Verilator.
-- Every PLL failure in the cases only drops LOCK. No case stops a PLL clock (``sim_stop`` of the PLL model).

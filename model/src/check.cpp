@@ -239,6 +239,19 @@ class Checker {
     }
   }
 
+  // A core reset, or a core PLL failure, makes bank 0 active and keeps the tables of both banks
+  void core_reset_activation(const std::array<Bank, 2>& banks, const std::shared_ptr<std::vector<uint64_t>>& trie,
+                             int& active) {
+    core_reset_ = true;
+    active = 0;
+    Activation next;
+    next.bank = 0;
+    next.tables = banks[0];
+    next.trie = trie;
+    next.after_reset = true;
+    activations_.push_back(next);
+  }
+
   void replay_host() {
     // trie SRAM at time 0
     auto trie = std::make_shared<std::vector<uint64_t>>(size_t(1) << 20, 0);
@@ -294,6 +307,7 @@ class Checker {
       const std::string& command = words[0];
       if (command == "RXSTOP" || command == "PLLFAIL") lossy_ = true;
       if (command == "PLLFAIL") bypass_allowed_ = true;
+      if (command == "PLLFAIL" && words.size() >= 2 && words[1] == "core") core_reset_activation(banks, trie, active);
       if (command != "W" && command != "WB") continue;
       uint64_t address = 0, value = 0;
       std::vector<uint32_t> data;
@@ -353,20 +367,13 @@ class Checker {
             break;
           case kRegReset:
             if (write.data) lossy_ = true;
-            if (write.data & 1) {
-              // the core reset makes bank 0 active and keeps the tables of both banks
-              core_reset_ = true;
-              active = 0;
-              Activation next;
-              next.bank = 0;
-              next.tables = banks[0];
-              next.trie = trie;
-              next.after_reset = true;
-              activations_.push_back(next);
-            }
+            if (write.data & 1) core_reset_activation(banks, trie, active);
             break;
           case kRegControl:
             if (write.data & 2) bypass_allowed_ = true;
+            break;
+          case kRegWdogTimeout:
+            if (write.data & 0xFFFF) bypass_allowed_ = true;
             break;
           default:
             break;
@@ -727,6 +734,7 @@ class Checker {
         if (refill_expected >= 0 && int64_t(target) != refill_expected) {
           if (core_reset_ && target == 0) {
             out_ << "check: " << where << ": refill walker restarts at bucket 0\n";
+            restart_cycles_.push_back(cycle);
             refill_first_cycle = -1;
             refill_seen.clear();
           } else {
@@ -848,6 +856,17 @@ class Checker {
   std::map<uint32_t, int64_t> last_cycle_;
   int64_t end_cycle_ = 0;
   int64_t next_refill_ = -1;
+  std::vector<int64_t> restart_cycles_;
+
+  // The last operation on a bucket before a core reset may have lost its computed write,
+  // and the walker restarts within about 300 cycles of that operation.
+  bool lost_at_reset(uint32_t bucket) const {
+    auto when = last_cycle_.find(bucket);
+    if (when == last_cycle_.end()) return false;
+    for (int64_t restart : restart_cycles_)
+      if (when->second < restart && restart - when->second <= 400) return true;
+    return false;
+  }
   Profile refill_profile_;
 
   void store(uint32_t bucket, const Record& value) {
@@ -1098,7 +1117,8 @@ class Checker {
         }
       }
       auto when = last_cycle_.find(bucket);
-      if (entry.second != want && when != last_cycle_.end() && end_cycle_ - when->second <= 64 && older_.count(bucket)) {
+      if (entry.second != want && when != last_cycle_.end() &&
+          (end_cycle_ - when->second <= 64 || lost_at_reset(bucket)) && older_.count(bucket)) {
         const Record& before = older_[bucket];
         if (entry.second == ((entry.first & 1) ? before.word1() : before.word0())) {
           ++late;

@@ -301,6 +301,21 @@ struct Generator {
     version_banks.push_back(compiler.active_bank());
   }
 
+  // A core reset makes bank 0 active with the tables it holds. Commit the current tables
+  // twice, so that both banks hold them again.
+  void recommit_after_core_reset(double time_us) {
+    size_t last = 0;
+    for (size_t v = 0; v < versions.size(); ++v)
+      if (version_banks[v] == 0) last = v;
+    compiler.core_reset();
+    versions.push_back(versions[last]);
+    version_banks.push_back(0);
+    host.comment("version " + std::to_string(versions.size() - 1) + " is bank 0 after the reset");
+    stage_and_commit(compiler.current(), false);
+    stage_and_commit(compiler.current(), false);
+    switches.push_back({time_us, int(versions.size()) - 1});
+  }
+
   Record preset(Record record) {
     for (const auto& spec : file.all("preset")) {
       for (const auto& field : split(spec)) {
@@ -655,24 +670,38 @@ void generate(const CaseFile& file, const std::string& out_dir, std::ostream& lo
       gen.host.write(kRegScratch, 0x5A5A0000u | uint32_t(action.frame & 0xFFFF));
       gen.host.lines.push_back("R " + hex16(kRegScratch) + " " + hex32(0x5A5A0000u | uint32_t(action.frame & 0xFFFF)) +
                                " ffffffff");
-      if (words[1] == "core") {
-        // The reset makes bank 0 active with the tables it holds. Commit the current tables
-        // twice, so that both banks hold them again.
-        size_t last = 0;
-        for (size_t v = 0; v < gen.versions.size(); ++v)
-          if (gen.version_banks[v] == 0) last = v;
-        gen.compiler.core_reset();
-        gen.versions.push_back(gen.versions[last]);
-        gen.version_banks.push_back(0);
-        gen.host.comment("version " + std::to_string(gen.versions.size() - 1) + " is bank 0 after the reset");
-        gen.stage_and_commit(gen.compiler.current(), false);
-        gen.stage_and_commit(gen.compiler.current(), false);
-        gen.switches.push_back({action.time, int(gen.versions.size()) - 1});
-      }
+      if (words[1] == "core") gen.recommit_after_core_reset(action.time);
     } else if (verb == "rxstop") {
       gen.host.lines.push_back("RXSTOP " + words.at(1) + " " + words.at(2));
     } else if (verb == "pllfail") {
-      gen.host.lines.push_back("PLLFAIL " + words.at(1) + " " + words.at(2));
+      if (words.size() < 3 || words.size() > 4 || (words[1] != "tx" && words[1] != "core") ||
+          (words.size() == 4 && words[3] != "stop"))
+        throw std::runtime_error("pllfail: expected tx|core <us> [stop]");
+      gen.host.lines.push_back("PLLFAIL " + words[1] + " " + words[2] + (words.size() == 4 ? " stop" : ""));
+      if (words[1] == "core") {
+        // A core PLL failure resets the core domain, so wait for it to come back and
+        // reload both banks as after a core reset.
+        gen.host.lines.push_back("WAIT_US " + std::to_string(std::stol(words[2]) + 20));
+        gen.host.lines.push_back("POLL " + hex16(kRegStatus) + " 00000005 00000005 1000");
+        gen.recommit_after_core_reset(action.time);
+      }
+    } else if (verb == "write_record") {
+      if (words.size() < 2) throw std::runtime_error("write_record: expected bucket [field=value...]");
+      long bucket = words[1].rfind("walker+", 0) == 0 ? gen.walker_bucket(words[1]) : std::stol(words[1], nullptr, 0);
+      Record record;
+      for (size_t i = 2; i < words.size(); ++i) {
+        size_t equals = words[i].find('=');
+        if (equals == std::string::npos) throw std::runtime_error("write_record: expected field=value");
+        std::string name = words[i].substr(0, equals);
+        uint32_t value = uint32_t(std::stoul(words[i].substr(equals + 1), nullptr, 0));
+        if (name == "tokens") record.tokens = value;
+        else if (name == "hits") record.hits = value;
+        else if (name == "drops") record.drops = value;
+        else if (name == "age") record.age = value;
+        else if (name == "peak") record.peak = value;
+        else throw std::runtime_error("write_record: unknown field " + name);
+      }
+      gen.host.meter_write(uint32_t(bucket), record);
     } else if (verb == "events") {
       gen.host.lines.push_back("EVENTS");
     } else if (verb == "wait") {

@@ -19,6 +19,8 @@ module qspi_host #(
   output logic [31:0]  rxstop_us,
   output logic         pll_fail_tx,
   output logic         pll_fail_core,
+  output logic         pll_stop_tx,
+  output logic         pll_stop_core,
   output logic [31:0]  failures,
   output logic [31:0]  reads,
   output longint       disturbed_until,
@@ -57,10 +59,16 @@ module qspi_host #(
   string       line;
   int          write_count;
 
+  // Watchdog restarts seen at the pins, for the fail-open figure
+  longint      watchdog_restart_ps;
+  int          watchdog_timeout_ms;
+
   logic        pll_tx_toggle;
   logic        pll_core_toggle;
   longint      pll_tx_ps;
   longint      pll_core_ps;
+  logic        pll_tx_stop_request;
+  logic        pll_core_stop_request;
 
   task automatic fail(input string what);
     failures = failures + 1;
@@ -155,6 +163,14 @@ module qspi_host #(
   task automatic write_words(input logic [15:0] address, input int words);
     transfer(8'h38, address, words);
     write_count = write_count + words;
+
+    // Note the last kick, timeout write or arm
+    for (int w = 0; w < words; w++) begin
+      if (address + 16'(w) == 16'h0005) watchdog_timeout_ms = int'(write_buffer[w][15:0]);
+      if (address + 16'(w) == 16'h0004 || address + 16'(w) == 16'h0005 ||
+          (address + 16'(w) == 16'h0002 && write_buffer[w][0]))
+        watchdog_restart_ps = $time;
+    end
     if ((address <= 16'h0002 && address + 16'(words) > 16'h0002) ||
         (address <= 16'h0008 && address + 16'(words) > 16'h0008)) disturb(100);
   endtask
@@ -182,17 +198,21 @@ module qspi_host #(
 
   always @(posedge pll_tx_toggle or negedge pll_tx_toggle) if (pll_tx_toggle !== pll_tx_seen) begin
     pll_tx_seen = pll_tx_toggle;
+    pll_stop_tx = pll_tx_stop_request;
     pll_fail_tx = 1'b1;
     #(pll_tx_ps);
     pll_fail_tx = 1'b0;
+    pll_stop_tx = 1'b0;
     $display("%0t ps: host tx PLL lock released", $time);
   end
 
   always @(posedge pll_core_toggle or negedge pll_core_toggle) if (pll_core_toggle !== pll_core_seen) begin
     pll_core_seen = pll_core_toggle;
+    pll_stop_core = pll_core_stop_request;
     pll_fail_core = 1'b1;
     #(pll_core_ps);
     pll_fail_core = 1'b0;
+    pll_stop_core = 1'b0;
     $display("%0t ps: host core PLL lock released", $time);
   end
 
@@ -274,15 +294,22 @@ module qspi_host #(
         disturb(longint'(rxstop_us) + 100);
       end
 
-    end else if (first == "PLLFAIL" && word_count == 3) begin
-      $display("%0t ps: host PLLFAIL %s for %s us", $time, word[1], word[2]);
+    end else if (first == "PLLFAIL" && (word_count == 3 || word_count == 4)) begin
+      // With "stop" the PLL's output clocks stop as well
       word1 = word[1];
-      if (word1 == "tx") begin
+      phase = "";
+      if (word_count == 4) phase = word[3];
+      $display("%0t ps: host PLLFAIL %s for %s us %s", $time, word[1], word[2], phase);
+      if (word_count == 4 && phase != "stop") begin
+        fail($sformatf("bad PLLFAIL line: %s", line));
+      end else if (word1 == "tx") begin
         pll_tx_ps = longint'(decimal_word(2)) * 1000000;
+        pll_tx_stop_request = word_count == 4;
         pll_tx_toggle = ~pll_tx_toggle;
         disturb(longint'(decimal_word(2)) + 100);
       end else if (word1 == "core") begin
         pll_core_ps = longint'(decimal_word(2)) * 1000000;
+        pll_core_stop_request = word_count == 4;
         pll_core_toggle = ~pll_core_toggle;
         disturb(longint'(decimal_word(2)) + 100);
       end else begin
@@ -340,6 +367,12 @@ module qspi_host #(
     rxstop_us       = 0;
     pll_fail_tx     = 1'b0;
     pll_fail_core   = 1'b0;
+    pll_stop_tx     = 1'b0;
+    pll_stop_core   = 1'b0;
+    pll_tx_stop_request   = 1'b0;
+    pll_core_stop_request = 1'b0;
+    watchdog_restart_ps   = 0;
+    watchdog_timeout_ms   = 0;
     pll_tx_toggle   = 1'b0;
     pll_core_toggle = 1'b0;
     failures        = 0;

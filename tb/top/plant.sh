@@ -6,8 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 mkdir -p build/tb
-
-status=0
+jobs=${PLANT_JOBS:-4}
 
 # Run one planted fault and look for its FAIL line
 plant() {
@@ -24,15 +23,36 @@ plant() {
     echo "plant: $name caught"
   else
     echo "plant: FAIL, $name not caught (exit $result, see $log)"
-    status=1
+    return 1
   fi
 }
 
-plant latency vlan_padded verilator "FAIL latency"
-plant dump vlan_padded verilator "FAIL meter_dump"
-plant abort reset_rx verilator "FAIL tx_framing"
-plant timeout vlan_padded verilator "FAIL timeout"
-plant unknown_control vlan_padded icarus "FAIL no_unknown_controls"
+# Run the faults a few at a time. The first run of each simulator builds it, and the others wait for it.
+status=0
+running=0
+while read -r name case_name simulator expected; do
+  plant "$name" "$case_name" "$simulator" "$expected" &
+  running=$((running + 1))
+  if [ $running -ge "$jobs" ]; then
+    wait -n || status=1
+    running=$((running - 1))
+  fi
+done <<'LIST'
+latency vlan_padded verilator FAIL latency
+dump vlan_padded verilator FAIL meter_dump
+abort reset_rx verilator FAIL tx_framing
+timeout vlan_padded verilator FAIL timeout
+unknown_control vlan_padded icarus FAIL no_unknown_controls
+fail_open pll_fail verilator FAIL fail_open
+decision_timeout decision_timeout verilator FAIL decision_timeout
+meter_reads meter_torn_record verilator FAIL meter_reads
+tx_abort reset_rx verilator FAIL tx_abort
+rx_reset_end reset_rx verilator FAIL rx_reset_end
+LIST
+while [ $running -gt 0 ]; do
+  wait -n || status=1
+  running=$((running - 1))
+done
 
 [ $status = 0 ] && echo "plant: every planted fault was caught" || echo "plant: FAILED"
 exit $status

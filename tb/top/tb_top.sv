@@ -165,6 +165,7 @@ module tb_top;
 
   // Host
   logic         pll_fail_tx, pll_fail_core;
+  logic         pll_stop_tx, pll_stop_core;
   logic [31:0]  host_failures;
   logic [31:0]  host_reads;
   logic         host_finished;
@@ -180,16 +181,29 @@ module tb_top;
   qspi_host host (
     .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io),
     .frames_started({frames_started[3], frames_started[2], frames_started[1], frames_started[0]}),
-    .rx_done, .last_tx_activity, .rxstop_toggle, .rxstop_us, .pll_fail_tx, .pll_fail_core,
+    .rx_done, .last_tx_activity, .rxstop_toggle, .rxstop_us, .pll_fail_tx, .pll_fail_core, .pll_stop_tx, .pll_stop_core,
     .failures(host_failures), .reads(host_reads), .disturbed_until, .finished(host_finished)
   );
 
 `ifndef NETLIST
-  // Force PLL lock failures through the PLL model
-  always @(posedge pll_fail_tx or negedge pll_fail_tx)
-    if ($time > 0) dut.clock_gen.tx_pll.sim_unlock = pll_fail_tx;
-  always @(posedge pll_fail_core or negedge pll_fail_core)
-    if ($time > 0) dut.clock_gen.core_pll.sim_unlock = pll_fail_core;
+  // Force PLL lock failures through the PLL model, with the clocks stopped when asked
+  always @(posedge pll_fail_tx or negedge pll_fail_tx) if ($time > 0) begin
+    dut.clock_gen.tx_pll.sim_unlock = pll_fail_tx;
+    dut.clock_gen.tx_pll.sim_stop   = pll_fail_tx && pll_stop_tx;
+  end
+  always @(posedge pll_fail_core or negedge pll_fail_core) if ($time > 0) begin
+    dut.clock_gen.core_pll.sim_unlock = pll_fail_core;
+    dut.clock_gen.core_pll.sim_stop   = pll_fail_core && pll_stop_core;
+  end
+
+  // Scale the on-chip oscillator (+OSC_SCALE=0.85 is its slowest assumed corner)
+  real osc_scale = 1.0;
+  initial begin
+    if ($value$plusargs("OSC_SCALE=%f", osc_scale)) begin
+      dut.clock_gen.supervisor_oscillator.frequency_scale = osc_scale;
+      $display("testbench: on-chip oscillator at %0.3f of its nominal frequency", osc_scale);
+    end
+  end
 `endif
 
   // Arm the pin checks once both PLLs have locked and the resets have had 2 us to settle
@@ -218,8 +232,11 @@ module tb_top;
   int     meter_ops = 0;
 
 `ifndef NETLIST
+  // Sample the log port just after each edge rather than at the next one, because a core
+  // PLL failure can stop the clock there. The operation's writes still reach the SRAM.
   always @(posedge dut.core_clk) begin
     core_cycle = core_cycle + 1;
+    #1;
     if (dut.core.log_valid === 1'b1 && meter_fd != 0) begin
       // Every logged operation but a host read writes both words of each hit bucket
       if (dut.core.log_kind != 2'd3) logged_writes = logged_writes + 2 * (dut.core.log_hit0 + dut.core.log_hit1);
@@ -383,6 +400,275 @@ module tb_top;
   always @(posedge tx_toggle[2] or negedge tx_toggle[2]) if ($time > 0) frame_sent(2);
   always @(posedge tx_toggle[3] or negedge tx_toggle[3]) if ($time > 0) frame_sent(3);
 
+  // Requirements of the case, from its bench lines
+  logic need_overlap = 1'b0;
+  logic need_rx_reset_end = 1'b0;
+  logic need_tx_abort = 1'b0;
+  logic [2:0] need_fail_open = 3'b000;
+  int   timeout_port = -1;
+  initial begin
+    string stim_dir, line, name, argument;
+    int    case_fd, fields;
+    if (!$value$plusargs("STIM=%s", stim_dir)) stim_dir = ".";
+    case_fd = $fopen($sformatf("%s/case.txt", stim_dir), "r");
+    while (case_fd != 0 && $fgets(line, case_fd) != 0) begin
+      name = "";
+      argument = "";
+      if ($sscanf(line, "bench = %s", name) != 1) continue;
+      fields = $sscanf(line, "bench = %s %s", name, argument) == 2 ? 2 : 1;
+      if (name == "meter_overlap") need_overlap = 1'b1;
+      else if (name == "rx_reset_end") need_rx_reset_end = 1'b1;
+      else if (name == "tx_abort") need_tx_abort = 1'b1;
+      else if (name == "decision_timeout" && fields == 2) timeout_port = argument.atoi();
+      else if (name == "fail_open" && argument == "tx") need_fail_open[0] = 1'b1;
+      else if (name == "fail_open" && argument == "core") need_fail_open[1] = 1'b1;
+      else if (name == "fail_open" && argument == "watchdog") need_fail_open[2] = 1'b1;
+      else $fatal(1, "case.txt: unknown bench line: %s", line);
+      $display("testbench: case requires %s %s", name, argument);
+    end
+    if (case_fd != 0) $fclose(case_fd);
+  end
+
+  // Fail-open timing, from each failure to the release of both relays
+  localparam longint FAIL_OPEN_LIMIT_PS = 1_000_000_000;
+  longint fail_open_limit = FAIL_OPEN_LIMIT_PS;
+  initial #1 if (plant == "fail_open") fail_open_limit = 100_000;
+  string  fail_name [0:2] = '{"tx PLL", "core PLL", "watchdog"};
+  longint fail_start [0:2];
+  longint fail_worst [0:2];
+  int     fail_seen [0:2];
+  int     fail_open_errors = 0;
+  longint relay_released_at = -1;
+  longint watchdog_due = -1;
+
+  task automatic fail_open_start(input int kind, input longint start);
+    if (relay_inline !== 2'b11) begin
+      fail_open_errors++;
+      $display("%0t ps: ERROR relays at %b, not inline, when the %s failed", $time, relay_inline, fail_name[kind]);
+    end else if (fail_start[kind] < 0) begin
+      fail_start[kind] = start;
+      $display("%0t ps: %s failure, timing the relay release", $time, fail_name[kind]);
+    end
+  endtask
+
+  task automatic fail_open_end(input int kind, input longint now);
+    longint figure;
+    figure = now - fail_start[kind];
+    fail_start[kind] = -1;
+    if (fail_seen[kind] == 0 || figure > fail_worst[kind]) fail_worst[kind] = figure;
+    fail_seen[kind]++;
+    $display("%0t ps: relays released %0d ns after the %s failure", $time, figure / 1000, fail_name[kind]);
+    if (figure > fail_open_limit) begin
+      fail_open_errors++;
+      $display("%0t ps: ERROR the relays took %0d ns, over the limit", $time, figure / 1000);
+    end
+  endtask
+
+  initial for (int kind = 0; kind < 3; kind++) begin
+    fail_start[kind] = -1;
+    fail_worst[kind] = 0;
+    fail_seen[kind]  = 0;
+  end
+
+  always @(posedge pll_fail_tx) if ($time > 0) fail_open_start(0, $time);
+  always @(posedge pll_fail_core) if ($time > 0) fail_open_start(1, $time);
+
+  // The watchdog lapses WDOG_TIMEOUT ms after the end of the last kick, timeout write or arm
+  always @(host.watchdog_restart_ps or host.watchdog_timeout_ms) begin
+    watchdog_due = host.watchdog_timeout_ms == 0 ? -1 :
+                   host.watchdog_restart_ps + longint'(host.watchdog_timeout_ms) * 1_000_000_000;
+    fail_start[2] = -1;
+  end
+
+  initial forever begin
+    longint due;
+    wait (watchdog_due >= 0);
+    due = watchdog_due;
+    if (due > $time) #(due - $time);
+    if (watchdog_due == due && relay_released_at < due - 50_000_000) fail_open_start(2, due);
+    wait (watchdog_due != due);
+  end
+
+  // A release up to 50 us before the nominal lapse counts as the watchdog's, because the
+  // oscillator may run fast.
+  always @(relay_inline) if ($time > 0 && relay_inline !== 2'b11 && relay_released_at < 0) begin
+    relay_released_at = $time;
+    for (int kind = 0; kind < 2; kind++)
+      if (fail_start[kind] >= 0) fail_open_end(kind, $time);
+    if (watchdog_due >= 0 && $time >= watchdog_due - 50_000_000 && $time < watchdog_due + 2 * FAIL_OPEN_LIMIT_PS &&
+        fail_start[0] < 0 && fail_start[1] < 0) begin
+      fail_start[2] = watchdog_due;
+      fail_open_end(2, $time);
+      watchdog_due = -1;
+    end
+  end
+  always @(relay_inline) if (relay_inline === 2'b11) relay_released_at = -1;
+
+  // Decision time-out. The frame's first byte follows the 8 bytes of preamble, and it is
+  // written into the hold buffer a few receive cycles later, hence the 0.1 us allowance.
+  localparam longint TIMEOUT_EARLY_PS = 6_100_000;
+  localparam longint TIMEOUT_LATE_PS  = 6_400_000;
+  longint last_start [0:3];
+  int     last_index [0:3];
+  logic   last_sent [0:3];
+  longint lost_time [0:1];
+  int     lost_pulses [0:1];
+
+  always @(posedge start_toggle[0] or negedge start_toggle[0]) if ($time > 0) begin
+    last_start[0] = start_time[0];
+    last_index[0] = start_index[0];
+    last_sent[0]  = 1'b0;
+  end
+  always @(posedge start_toggle[2] or negedge start_toggle[2]) if ($time > 0) begin
+    last_start[2] = start_time[2];
+    last_index[2] = start_index[2];
+    last_sent[2]  = 1'b0;
+  end
+  always @(posedge tx_toggle[1] or negedge tx_toggle[1])
+    if ($time > 0 && tag_valid[1] && tag_port[1] == 8'd0 && tag_index[1] == last_index[0]) last_sent[0] = 1'b1;
+  always @(posedge tx_toggle[3] or negedge tx_toggle[3])
+    if ($time > 0 && tag_valid[3] && tag_port[3] == 8'd2 && tag_index[3] == last_index[2]) last_sent[2] = 1'b1;
+
+  initial begin
+    lost_time   = '{-1, -1};
+    lost_pulses = '{0, 0};
+  end
+
+`ifndef NETLIST
+  always @(posedge dut.tx_clk) begin
+    if (dut.pair_a.lost === 1'b1) begin
+      lost_time[0] = $time;
+      lost_pulses[0]++;
+    end
+    if (dut.pair_b.lost === 1'b1) begin
+      lost_time[1] = $time;
+      lost_pulses[1]++;
+    end
+  end
+`endif
+
+  // Meter SRAM commands at the pins. A read of word 0 while an earlier read of the same
+  // bucket still waits for its write is ahead of an older write, and the operation must take
+  // the in-flight record. A read without a write for 64 cycles (a host read) is forgotten.
+  // No write of a bucket may fall between the reads of its word 0 and word 1.
+  localparam int BUCKETS = 1 << 19;
+  logic        first_word = 1'b0;
+  int          meter_cycle = 0;
+  int          bucket_read0 [0:BUCKETS-1];
+  int          bucket_last_read [0:BUCKETS-1];
+  int          bucket_pending [0:BUCKETS-1];
+  bit          bucket_torn [0:BUCKETS-1];
+  int          meter_overlaps = 0;
+  int          meter_straddles = 0;
+
+  initial begin
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      bucket_read0[bucket]     = -1;
+      bucket_last_read[bucket] = 0;
+      bucket_pending[bucket]   = 0;
+      bucket_torn[bucket]      = 1'b0;
+    end
+    #1;
+    if (plant == "meter_reads") first_word = 1'b1;
+  end
+
+  always @(posedge meter_sram_clk) if (checks_armed) begin
+    int bucket;
+    meter_cycle++;
+    if (meter_ce_n_pad === 1'b0 && meter_sram_adv_ld_n === 1'b0 && !$isunknown(meter_addr_pad)) begin
+      bucket = int'(meter_addr_pad[19:1]);
+      if (meter_we_n_pad === 1'b1 && meter_addr_pad[0] === first_word) begin
+        bucket_read0[bucket] = meter_cycle;
+        bucket_torn[bucket]  = 1'b0;
+        if (meter_cycle - bucket_last_read[bucket] > 64) bucket_pending[bucket] = 0;
+        if (bucket_pending[bucket] > 0) meter_overlaps++;
+        bucket_pending[bucket]++;
+        bucket_last_read[bucket] = meter_cycle;
+      end else if (meter_we_n_pad === 1'b1) begin
+        if (bucket_read0[bucket] >= 0 && bucket_torn[bucket]) begin
+          meter_straddles++;
+          if (meter_straddles <= 10)
+            $display("%0t ps: ERROR a write to bucket %0d fell between the reads of its two words", $time, bucket);
+        end
+        bucket_read0[bucket] = -1;
+      end else if (meter_we_n_pad === 1'b0) begin
+        if (bucket_read0[bucket] >= 0) bucket_torn[bucket] = 1'b1;
+        if (meter_addr_pad[0] === 1'b0 && bucket_pending[bucket] > 0) bucket_pending[bucket]--;
+      end
+    end
+  end
+
+  // TX_ER bytes per frame, and the end of a frame after a receive reset
+  localparam longint BYTE_PS = 8_000;
+  localparam int     ABORT_BYTES = 4;
+  localparam longint RESET_END_BYTES = 15;
+  int     abort_bytes = ABORT_BYTES;
+  longint reset_end_bytes = RESET_END_BYTES;
+  initial begin
+    #1;
+    if (plant == "tx_abort") abort_bytes = 0;
+    if (plant == "rx_reset_end") reset_end_bytes = 1;
+  end
+  int     frame_errors [0:3];
+  int     most_frame_errors = 0;
+  int     long_aborts = 0;
+  int     aborted_frames = 0;
+  logic   tx_en_rise [0:3];
+  longint reset_end_start [0:3];
+  longint worst_reset_end = 0;
+  int     reset_ends = 0;
+  int     reset_end_errors = 0;
+
+  initial for (int port = 0; port < 4; port++) begin
+    frame_errors[port]    = 0;
+    tx_en_rise[port]      = 1'b0;
+    reset_end_start[port] = -1;
+    last_start[port]      = -1;
+    last_index[port]      = -1;
+    last_sent[port]       = 1'b0;
+  end
+
+  task automatic tx_rise(input int port);
+    longint figure;
+    tx_en_rise[port] = rgmii_tx_ctl[port];
+    if (rgmii_tx_ctl[port] !== 1'b1) frame_errors[port] = 0;
+    if (rgmii_tx_ctl[port] !== 1'b1 && reset_end_start[port] >= 0) begin
+      figure = $time - reset_end_start[port];
+      reset_end_start[port] = -1;
+      reset_ends++;
+      if (figure > worst_reset_end) worst_reset_end = figure;
+      if (figure > reset_end_bytes * BYTE_PS) begin
+        reset_end_errors++;
+        $display("%0t ps: ERROR tx%0d sent for %0d ns after the receive reset of port %0d", $time, port,
+                 figure / 1000, port ^ 1);
+      end
+    end
+  endtask
+
+  task automatic tx_fall(input int port);
+    if (tx_en_rise[port] === 1'b1 && rgmii_tx_ctl[port] === 1'b0) begin
+      frame_errors[port]++;
+      if (frame_errors[port] == 1) aborted_frames++;
+      if (frame_errors[port] > most_frame_errors) most_frame_errors = frame_errors[port];
+      if (frame_errors[port] == abort_bytes + 1) begin
+        long_aborts++;
+        $display("%0t ps: ERROR tx%0d sends more than %0d bytes with TX_ER in one frame", $time, port, abort_bytes);
+      end
+    end
+  endtask
+
+  for (genvar port = 0; port < 4; port++) begin : error_bytes_per_port
+    always @(posedge rgmii_txc[port]) tx_rise(port);
+    always @(negedge rgmii_txc[port]) tx_fall(port);
+  end
+
+`ifndef NETLIST
+  always @(negedge dut.rx_arst_n[0]) if (checks_armed && tx_en_rise[1] === 1'b1) reset_end_start[1] = $time;
+  always @(negedge dut.rx_arst_n[1]) if (checks_armed && tx_en_rise[0] === 1'b1) reset_end_start[0] = $time;
+  always @(negedge dut.rx_arst_n[2]) if (checks_armed && tx_en_rise[3] === 1'b1) reset_end_start[3] = $time;
+  always @(negedge dut.rx_arst_n[3]) if (checks_armed && tx_en_rise[2] === 1'b1) reset_end_start[2] = $time;
+`endif
+
   // Report progress
   initial begin
     if (!$value$plusargs("PROGRESS_US=%d", progress_us)) progress_us = 50;
@@ -488,6 +774,90 @@ module tb_top;
     end else begin
       $fdisplay(summary_fd, "PASS tx_framing (%0d/%0d/%0d/%0d frames, %0d aborted with TX_ER during a disturbance)",
                 tx_frames[0], tx_frames[1], tx_frames[2], tx_frames[3], expected_aborts);
+    end
+
+    // Fail-open figures
+    for (int kind = 0; kind < 3; kind++) begin
+      if (fail_start[kind] >= 0) begin
+        fail_open_errors++;
+        $display("%0t ps: ERROR the relays were not released after the %s failure at %0d ps", $time,
+                 fail_name[kind], fail_start[kind]);
+      end
+      if (kind == 2 && watchdog_due >= 0 && $time > watchdog_due + FAIL_OPEN_LIMIT_PS && relay_released_at < 0) begin
+        fail_open_errors++;
+        $display("%0t ps: ERROR the watchdog lapsed at %0d ps and the relays stayed inline", $time, watchdog_due);
+      end
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      if (need_fail_open[kind] && fail_seen[kind] == 0) begin
+        fail_open_errors++;
+        $display("%0t ps: ERROR the case needs a %s failure figure and has none", $time, fail_name[kind]);
+      end
+    end
+    if (fail_seen[0] + fail_seen[1] + fail_seen[2] != 0 || fail_open_errors != 0 || need_fail_open != 0) begin
+      if (fail_open_errors != 0) begin
+        $fdisplay(summary_fd, "FAIL fail_open: %0d errors, relays released %0d ns after the tx PLL (%0d), %0d ns after the core PLL (%0d), %0d ns after the watchdog (%0d), limit %0d ns",
+                  fail_open_errors, fail_worst[0] / 1000, fail_seen[0], fail_worst[1] / 1000, fail_seen[1],
+                  fail_worst[2] / 1000, fail_seen[2], fail_open_limit / 1000);
+        failed = 1'b1;
+      end else begin
+        $fdisplay(summary_fd, "PASS fail_open: relays released %0d ns after the tx PLL (%0d), %0d ns after the core PLL (%0d), %0d ns after the watchdog (%0d), limit %0d ns",
+                  fail_worst[0] / 1000, fail_seen[0], fail_worst[1] / 1000, fail_seen[1], fail_worst[2] / 1000,
+                  fail_seen[2], fail_open_limit / 1000);
+      end
+    end
+
+    // Decision time-out of the last frame of a port
+    if (timeout_port >= 0) begin
+`ifdef NETLIST
+      $fdisplay(summary_fd, "FAIL decision_timeout: needs the forwarder's lost-decision pulse, absent in the netlist");
+      failed = 1'b1;
+`else
+      longint first_byte, waited;
+      int     pair;
+      pair = timeout_port / 2;
+      first_byte = last_start[timeout_port] + 8 * BYTE_PS;
+      waited = lost_time[pair] - first_byte;
+      if (plant == "decision_timeout") waited = waited + 1_000_000;
+      if (timeout_port % 2 != 0 || last_index[timeout_port] < 0 || last_sent[timeout_port] ||
+          lost_time[pair] < first_byte || waited < TIMEOUT_EARLY_PS || waited > TIMEOUT_LATE_PS) begin
+        $fdisplay(summary_fd, "FAIL decision_timeout: frame %0d of port %0d %s, last lost decision %0d ns after its first byte (allowed %0d to %0d ns)",
+                  last_index[timeout_port], timeout_port, last_sent[timeout_port] ? "was sent" : "was not sent",
+                  lost_time[pair] < 0 ? -1 : waited / 1000, TIMEOUT_EARLY_PS / 1000, TIMEOUT_LATE_PS / 1000);
+        failed = 1'b1;
+      end else begin
+        $fdisplay(summary_fd, "PASS decision_timeout: frame %0d of port %0d dropped as a lost decision %0d ns after its first byte, %0d lost in all",
+                  last_index[timeout_port], timeout_port, waited / 1000, lost_pulses[pair]);
+      end
+`endif
+    end
+
+    // Meter SRAM order at the pins
+    if (meter_straddles != 0 || (need_overlap && meter_overlaps == 0)) begin
+      $fdisplay(summary_fd, "FAIL meter_reads: %0d writes between the two reads of a bucket, %0d reads ahead of an older write (%0d needed)",
+                meter_straddles, meter_overlaps, need_overlap ? 1 : 0);
+      failed = 1'b1;
+    end else begin
+      $fdisplay(summary_fd, "PASS meter_reads: no write between the two reads of a bucket, %0d reads ahead of an older write",
+                meter_overlaps);
+    end
+
+    // Frame ends with TX_ER and after a receive reset
+    if (long_aborts != 0 || (need_tx_abort && aborted_frames == 0)) begin
+      $fdisplay(summary_fd, "FAIL tx_abort: %0d frames with more than %0d TX_ER bytes, most %0d, %0d frames with TX_ER",
+                long_aborts, abort_bytes, most_frame_errors, aborted_frames);
+      failed = 1'b1;
+    end else begin
+      $fdisplay(summary_fd, "PASS tx_abort: %0d frames with TX_ER, at most %0d TX_ER bytes in one (limit %0d)",
+                aborted_frames, most_frame_errors, abort_bytes);
+    end
+    if (reset_end_errors != 0 || (need_rx_reset_end && reset_ends == 0)) begin
+      $fdisplay(summary_fd, "FAIL rx_reset_end: %0d of %0d frames sent at a receive reset ran over, worst %0d ns (limit %0d ns)",
+                reset_end_errors, reset_ends, worst_reset_end / 1000, reset_end_bytes * BYTE_PS / 1000);
+      failed = 1'b1;
+    end else if (reset_ends != 0 || need_rx_reset_end) begin
+      $fdisplay(summary_fd, "PASS rx_reset_end: %0d frames sent at a receive reset ended within %0d ns (limit %0d ns)",
+                reset_ends, worst_reset_end / 1000, reset_end_bytes * BYTE_PS / 1000);
     end
     $fclose(summary_fd);
     if (failed) $display("%0t ps: testbench FAILED its own checks, see %s/summary.txt", $time, out_dir);

@@ -11,6 +11,8 @@ module qspi_selftest;
   logic [31:0] rxstop_us;
   logic        pll_fail_tx;
   logic        pll_fail_core;
+  logic        pll_stop_tx;
+  logic        pll_stop_core;
   logic [31:0] failures;
   logic [31:0] reads;
   logic        finished;
@@ -22,7 +24,8 @@ module qspi_selftest;
 
   qspi_host host (
     .sclk, .cs_n, .io, .frames_started(128'h0), .rx_done(4'hF), .last_tx_activity(64'sd0),
-    .rxstop_toggle, .rxstop_us, .pll_fail_tx, .pll_fail_core, .failures, .reads, .disturbed_until, .finished
+    .rxstop_toggle, .rxstop_us, .pll_fail_tx, .pll_fail_core,
+    .pll_stop_tx, .pll_stop_core, .failures, .reads, .disturbed_until, .finished
   );
 
   task automatic check(input string what, input logic ok);
@@ -105,6 +108,9 @@ module qspi_selftest;
 
   longint tx_fail_start = 0, tx_fail_length = 0;
   longint core_fail_start = 0, core_fail_length = 0;
+  logic   tx_stopped = 1'b0, core_stopped = 1'b0;
+  always @(posedge pll_stop_tx) if ($time > 0) tx_stopped = 1'b1;
+  always @(posedge pll_stop_core) if ($time > 0) core_stopped = 1'b1;
   always @(posedge pll_fail_tx or negedge pll_fail_tx) if ($time > 0) begin
     if (pll_fail_tx) tx_fail_start = $time;
     else tx_fail_length = $time - tx_fail_start;
@@ -137,6 +143,8 @@ module qspi_selftest;
     check($sformatf("CS_N high time %0d ps", shortest_cs_high), shortest_cs_high == 20000);
     check($sformatf("tx PLL lock forced for %0d ps", tx_fail_length), tx_fail_length == 3000000);
     check($sformatf("core PLL lock forced for %0d ps", core_fail_length), core_fail_length == 2000000);
+    check($sformatf("clocks stopped only with stop (tx %b, core %b)", tx_stopped, core_stopped),
+          !tx_stopped && core_stopped && !pll_stop_tx && !pll_stop_core);
     check($sformatf("RXSTOP port 2 for %0d us", rxstop_us), rxstop_toggle == 4'b0100 && rxstop_us == 4);
     check($sformatf("disturbance window ends at %0d ps, 104 us after RXSTOP", disturbed_until),
           disturbed_until == rxstop_time + 104000000);
