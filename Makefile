@@ -149,9 +149,7 @@ full-model: full-prep
 	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) model | tee $(LOGS)/full-summary-model.txt
 
 full-cases: full-prep
-	@test -f tb/top/full_cases.txt || { echo "full-cases: tb/top/full_cases.txt missing"; exit 1; }
-	@flow/run_logged.sh $@ $(LOGS)/$@.log sh -c "grep -v '^#' tb/top/full_cases.txt | \
-	  xargs -P $(JOBS) -I{} flow/run_logged.sh 'long case {}' $(LOGS)/long-{}.log tb/top/run.sh {}" \
+	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/run_list.sh tb/top/full_cases.txt $(LOGS) $(JOBS) \
 	  | tee $(LOGS)/full-summary-cases.txt
 
 full-use: full-prep

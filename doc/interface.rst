@@ -180,8 +180,11 @@ Register behaviour
        bit is set only by your own operation write, so once you have read it as 0 it stays 0 until your
        next operation write of that kind.
    * - WDOG_KICK, WDOG_TIMEOUT
-     - The watchdog restarts on every kick, on every write of WDOG_TIMEOUT and on arm. It lapses when
-       WDOG_TIMEOUT milliseconds pass without a restart, which drives bypass and sets STATUS bit 12.
+     - The watchdog restarts on every kick, on every write of WDOG_TIMEOUT and on arm. It lapses between
+       0.74 x WDOG_TIMEOUT and WDOG_TIMEOUT milliseconds after the last restart, which drives bypass and sets
+       STATUS bit 12. It counts milliseconds of the on-chip oscillator at its slowest assumed corner (15%
+       below nominal), so it never lapses late, and a fast oscillator makes it lapse early. Kick at least
+       every 0.7 x WDOG_TIMEOUT.
    * - COMMIT
      - Writing 1 while not busy flips the active bank and sets busy. Writing 1 while busy is ignored.
    * - REUSE

@@ -680,7 +680,8 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
    * - 0x0005
      - WDOG_TIMEOUT
      - RW
-     - timeout in ms, 0 disables, reset value 0
+     - timeout in ms, 0 disables, reset value 0; the lapse comes 0.74 to 1.0 times the timeout after the
+       last restart
    * - 0x0006
      - COMMIT
      - RW

@@ -34,7 +34,10 @@ module supervisor #(
   output logic        wdog_lapsed
 );
 
-  localparam int MS_TICKS = OSC_HZ / 1000;
+  // The watchdog counts milliseconds of the oscillator's slowest corner (15% below nominal),
+  // so a timeout never lapses later than WDOG_TIMEOUT in real time. A fast oscillator lapses
+  // early instead, at 0.74 of the timeout.
+  localparam int MS_TICKS = OSC_HZ / 1000 * 85 / 100;
   localparam int MS_W     = $clog2(MS_TICKS);
   localparam int GAP_W    = $clog2(DEAD_GAP + 1);
   localparam int RUN_W    = $clog2(ALIVE_EDGES + 1);

@@ -473,10 +473,16 @@ module tb_top;
   always @(posedge pll_fail_tx) if ($time > 0) fail_open_start(0, $time);
   always @(posedge pll_fail_core) if ($time > 0) fail_open_start(1, $time);
 
-  // The watchdog lapses WDOG_TIMEOUT ms after the end of the last kick, timeout write or arm
+  // The watchdog must lapse no later than WDOG_TIMEOUT ms after the end of the last kick,
+  // timeout write or arm, and no earlier than 0.73 of it (the oscillator's fast corner).
+  // The figure counts from the full timeout, so a lapse before it gives a negative figure.
+  longint watchdog_earliest = -1;
+
   always @(host.watchdog_restart_ps or host.watchdog_timeout_ms) begin
     watchdog_due = host.watchdog_timeout_ms == 0 ? -1 :
                    host.watchdog_restart_ps + longint'(host.watchdog_timeout_ms) * 1_000_000_000;
+    watchdog_earliest = host.watchdog_timeout_ms == 0 ? -1 :
+                        host.watchdog_restart_ps + longint'(host.watchdog_timeout_ms) * 730_000_000;
     fail_start[2] = -1;
   end
 
@@ -485,17 +491,20 @@ module tb_top;
     wait (watchdog_due >= 0);
     due = watchdog_due;
     if (due > $time) #(due - $time);
-    if (watchdog_due == due && relay_released_at < due - 50_000_000) fail_open_start(2, due);
+    if (watchdog_due == due && relay_released_at < 0) fail_open_start(2, due);
     wait (watchdog_due != due);
   end
 
-  // A release up to 50 us before the nominal lapse counts as the watchdog's, because the
-  // oscillator may run fast.
   always @(relay_inline) if ($time > 0 && relay_inline !== 2'b11 && relay_released_at < 0) begin
     relay_released_at = $time;
     for (int kind = 0; kind < 2; kind++)
       if (fail_start[kind] >= 0) fail_open_end(kind, $time);
-    if (watchdog_due >= 0 && $time >= watchdog_due - 50_000_000 && $time < watchdog_due + 2 * FAIL_OPEN_LIMIT_PS &&
+    if (watchdog_due >= 0 && $time < watchdog_earliest && fail_start[0] < 0 && fail_start[1] < 0) begin
+      fail_open_errors++;
+      $display("%0t ps: ERROR the relays were released %0d ns before the earliest watchdog lapse", $time,
+               (watchdog_earliest - $time) / 1000);
+    end
+    if (watchdog_due >= 0 && $time >= watchdog_earliest && $time < watchdog_due + 2 * FAIL_OPEN_LIMIT_PS &&
         fail_start[0] < 0 && fail_start[1] < 0) begin
       fail_start[2] = watchdog_due;
       fail_open_end(2, $time);

@@ -1296,17 +1296,21 @@ module host_tb;
     reg_write(REG_WDOG_TIMEOUT, 32'd1);
     reg_write(REG_WDOG_KICK, 32'h0);
     for (int kick = 0; kick < 3; kick++) begin
-      wait_us(750);
+      wait_us(650);
       reg_write(REG_WDOG_KICK, 32'h0);
     end
-    check(sup_bypass === 1'b0, "watchdog kicked every 0.75 ms holds inline");
+    check(sup_bypass === 1'b0, "watchdog kicked every 0.65 ms holds inline");
     fault_time = $realtime;
-    expected = real'(OSC_HZ / 1000) * 2.0 * osc_half;
+    expected = real'(OSC_HZ / 1000 * 85 / 100) * 2.0 * osc_half;
     start = $realtime;
     while (sup_bypass !== 1'b1 && $realtime - start < 10_000_000.0) #10;
     check($realtime - fault_time >= expected - 1000.0,
           $sformatf("watchdog lapsed after %0.1f us, expected %0.1f us",
                     ($realtime - fault_time) / 1000.0, expected / 1000.0));
+
+    // A 1 ms timeout must lapse between 0.73 ms and 1 ms at every oscillator corner
+    check($realtime - fault_time >= 730_000.0 && $realtime - fault_time <= 1_005_000.0,
+          $sformatf("watchdog lapse at %0.1f us lies within 730 to 1,005 us", ($realtime - fault_time) / 1000.0));
     fault_time = fault_time + expected;
     wait_bypass("watchdog lapse");
     expect_read(REG_STATUS, 32'h0000_1001, 32'h0000_1001, "watchdog lapsed sticky");
