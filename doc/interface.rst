@@ -195,7 +195,9 @@ Register behaviour
        reset starts.
    * - EVENT_LO, EVENT_HI
      - EVENT_LO shows the head word without a side effect. A read of EVENT_HI with bit 31 set pops the head
-       word after the read has completed. Read EVENT_LO first, then EVENT_HI.
+       word after the read has completed. Read EVENT_LO first, then EVENT_HI. An EVENT_HI read that
+       directly follows an EVENT_LO read answers with the valid bit and type that EVENT_LO saw, so a word pushed
+       into an empty FIFO between the two reads stays for the next read and is never popped half read.
    * - EVENT_COUNT
      - words in the FIFO, at most 4,096
    * - TRIE_ADDR, TRIE_DATA_LO, TRIE_DATA_HI

@@ -173,6 +173,11 @@ module host_regs
   assign cnt_port  = request_addr[4];
   assign cnt_index = request_addr[2:0];
 
+  // event word read in two halves
+  logic       after_event_lo;
+  logic       event_lo_valid;
+  logic [3:0] event_lo_type;
+
   // read mux
   logic [31:0] read_value;
 
@@ -189,8 +194,9 @@ module host_regs
         REG_COMMIT:        read_value = {30'b0, active_bank, commit_busy};
         REG_SCRATCH:       read_value = scratch;
         REG_EVENT_LO:      read_value = event_rd_valid ? event_rd_data[31:0] : '0;
-        REG_EVENT_HI:      read_value = {event_rd_valid, 27'b0,
-                                         event_rd_valid ? event_rd_data[35:32] : 4'h0};
+        REG_EVENT_HI:      read_value = after_event_lo ?
+                                        {event_lo_valid, 27'b0, event_lo_valid ? event_lo_type : 4'h0} :
+                                        {event_rd_valid, 27'b0, event_rd_valid ? event_rd_data[35:32] : 4'h0};
         REG_EVENT_COUNT:   read_value = {19'b0, event_count};
         REG_TRIE_ADDR:     read_value = {12'b0, trie_addr};
         REG_TRIE_RDATA_LO: read_value = trie_rdata[31:0];
@@ -202,6 +208,23 @@ module host_regs
         REG_METER_W1_HI:   read_value = {28'b0, meter_word1[35:32]};
         default:           read_value = '0;
       endcase
+    end
+  end
+
+  // An event pushed between the EVENT_LO and EVENT_HI reads of an empty FIFO must not be
+  // popped with the EVENT_LO value of the empty FIFO, so EVENT_HI right after EVENT_LO
+  // answers with the valid bit and type that EVENT_LO saw.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      after_event_lo <= 1'b0;
+      event_lo_valid <= 1'b0;
+      event_lo_type  <= '0;
+    end else if (request_valid && !request_write && read_wait == '0) begin
+      after_event_lo <= request_addr == REG_EVENT_LO;
+      event_lo_valid <= event_rd_valid;
+      event_lo_type  <= event_rd_data[35:32];
+    end else if (execute_write) begin
+      after_event_lo <= 1'b0;
     end
   end
 

@@ -1400,6 +1400,47 @@ module host_tb;
     check(sup_bypass === 1'b0, "reset pulses leave the box inline");
   endtask
 
+  // event pushed during a harvest read of an empty FIFO
+  task automatic test_push_race();
+    int pops_before;
+    int corrupt;
+    int delayed;
+    int good;
+    logic [35:0] pushed;
+    $display("event pushed during an EVENT_LO/EVENT_HI read of an empty FIFO");
+    corrupt = 0; delayed = 0; good = 0;
+    for (int step = 0; step < 62; step++) begin
+      // drain
+      wait_core(8);
+      event_head = event_tail;
+      wait_core(4);
+      pops_before = pops;
+      pushed = {4'h1, 12'h0, 1'b0, 19'(16'h4321 + step)};
+      fork
+        qspi_transaction(QSPI_READ, REG_EVENT_LO, 2, -1);
+        begin
+          #(10.0 * step);
+          push_event(pushed);
+        end
+      join
+      wait_core(8);
+      if (words[1][31] && pops == pops_before + 1 && words[0] != pushed[31:0]) begin
+        corrupt++;
+        if (corrupt <= 3)
+          $display("  push at %0.1f ns into the read: EVENT_LO %08h EVENT_HI %08h, popped, pushed word %09h",
+                   10.0 * step, words[0], words[1], pushed);
+      end else if (!words[1][31] && pops == pops_before) begin
+        delayed++;
+      end else begin
+        good++;
+      end
+    end
+    $display("  62 push times: %0d read whole, %0d left for the next read, %0d popped with a wrong EVENT_LO",
+             good, delayed, corrupt);
+    check(corrupt == 0, $sformatf("%0d of 62 events popped with EVENT_LO read before the push", corrupt));
+    event_head = event_tail;
+  endtask
+
   bit skip_supervisor = 1'b0;
 
   initial begin
@@ -1410,6 +1451,7 @@ module host_tb;
     test_back_to_back();
     test_aborts();
     test_events();
+    test_push_race();
     test_commit();
     test_commit_reuse();
     test_trie_meter();
