@@ -209,7 +209,9 @@ Register behaviour
        returns. Only the last outstanding read sets bit 31. Poll bit 31 before you read the data. A TRIE_CMD
        write while STATUS bit 14 is set is refused.
    * - METER_BUCKET, METER_W0_LO to W1_HI, METER_CMD
-     - Writing 1 to METER_CMD queues a host write of the record, and 2 a host read. A read queues a RECORD
+     - Writing 1 to METER_CMD queues a host write of the record, and 2 a host read. A record that you
+       write must leave both counters below 16,384, which the harvest duty assumes. A read waits in the
+       engine while the event FIFO holds 2,048 words or more, and it then queues a RECORD
        header and both record words in the event FIFO. A METER_CMD write while STATUS bit 15 is set is
        refused.
    * - RULE, PROFILE, RANGE, L1

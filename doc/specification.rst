@@ -527,7 +527,7 @@ while drains are refused.
      - fewer than 4,048 words
      - lost and counted (WRAP), or held until there is room (LOST)
    * - RECORD of a host read
-     - fewer than 4,048 words with every operation in flight counted
+     - fewer than 2,048 words with every operation in flight counted
      - the read waits in the engine while packet and refill operations go on
    * - DRAIN
      - fewer than 2,000 words with every operation in flight counted
@@ -560,8 +560,11 @@ followed by a flood narrowed to the counters that the refill walker drains last.
 * A counter that wraps was below 16,384 after a refill no more than T + 0.1 s = 2.3 s earlier, and it has
   gained more than 16,384 counts since. All the wraps that can fall together in the reserve are therefore at
   most R x 2.3 s / 16,385 = 1,674 words.
-* With 16 host record reads (48 words), the reserve must hold 1,722 words. It holds 2,048, and the 326 spare
-  words also cover the few drains in flight when drains stop.
+* Host record reads are written only below 2,048 words, so they take at most 48 words of the reserve, and the
+  reserve must hold 1,722 words. It holds 2,048, and the 326 spare words also cover the few drains in flight
+  when drains stop.
+* The bound takes 16,385 counts a wrap, so it holds only for counters that the hardware itself brought past
+  16,384. A record that you write must therefore leave both counters below 16,384.
 
 In the narrowed flood of the design review (128 source and 128 destination buckets, all waiting), the 512
 counters wrap together about 0.69 s later, and the 512 words fit in the reserve. The harvest simulation in the

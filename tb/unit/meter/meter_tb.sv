@@ -635,6 +635,8 @@ module meter_tb;
   endtask
 
   // Host ops run in their own thread, one at a time
+  bit reads_issued = 1'b1;
+
   task automatic host_op(input logic write, input logic [BUCKET_W-1:0] bucket, input meter_record_t record);
     @(negedge clk);
     host_valid  = 1'b1;
@@ -983,8 +985,8 @@ module meter_tb;
     reuse_ran = 1'b0;
   endtask
 
-  // Fill the event FIFO with host reads until they wait for room, then run a full reuse list. The
-  // list must run at once from the words kept for it, while the last host read still waits.
+  // Fill the event FIFO with host reads until they wait for room at 2,048 words, then run a full
+  // reuse list. The list must run at once, while the last host read still waits.
   task automatic stream_reserve;
     meter_record_t       record;
     logic [BUCKET_W-1:0] bucket;
@@ -1021,7 +1023,7 @@ module meter_tb;
     end
     filled = int'(event_count);
     $display("  %0d host reads sent, %0d words in the event FIFO, the last read waits", reads, filled);
-    check(filled >= 4096 - REUSE_LIST * 3 - 40, $sformatf("event FIFO filled to %0d words", filled));
+    check(filled >= 2048 - 48 && filled < 2048, $sformatf("host reads stop below 2,048 words (%0d)", filled));
 
     // Run a full reuse list
     for (int index = 0; index < REUSE_LIST; index++) begin
@@ -1163,17 +1165,28 @@ module meter_tb;
     end
     refill_cycle_next = 0;
 
-    // Queue the host record reads
-    for (int index = 0; index < reads; index++)
-      host_op(1'b0, make_bucket(1'b0, 6'(POOL_RANGE), 12'(index)), '0);
+    // Queue the host record reads beside the frames, because the later ones wait for a harvest
+    reads_issued = 1'b0;
+    fork
+      begin
+        for (int index = 0; index < reads; index++)
+          host_op(1'b0, make_bucket(1'b0, 6'(POOL_RANGE), 12'(index)), '0);
+        reads_issued = 1'b1;
+      end
+    join_none
+    while (reads <= 16 && !reads_issued) @(posedge clk);
 
     // Send the frames, both ports back to back
     start = int'(cycle);
     for (int index = 0; index < frames; index++)
       send_packet(1'(index % 2), 1'b1, make_bucket(1'b0, 6'(TARGET_RANGE), 12'(index % targets)),
                   1'b1, make_bucket(1'b1, 6'(TARGET_RANGE), 12'(index % targets)), 0);
-    while (sent_port0.size() != 0 || sent_port1.size() != 0 || sent_host.size() != 0) @(posedge clk);
+    // Host reads past the 48 words allowed above the drain line wait for the harvest below.
+    while (sent_port0.size() != 0 || sent_port1.size() != 0 || (reads <= 16 && sent_host.size() != 0))
+      @(posedge clk);
     flood_time = int'(cycle) - start;
+    if (reads > 16)
+      check(!reads_issued, "host reads past the 48 words wait for the harvest");
     repeat (100) @(posedge clk);
     wraps = wraps_seen - wraps_before;
     expected_wraps = 0;
@@ -1202,7 +1215,7 @@ module meter_tb;
     stable = 0;
     while (stable < 200) begin
       @(posedge clk);
-      if (event_count == '0 && !event_rd_valid) stable++;
+      if (event_count == '0 && !event_rd_valid && sent_host.size() == 0 && reads_issued) stable++;
       else stable = 0;
     end
     while (expected_events.size() != 0 && head_is_wrap()) begin
@@ -1227,6 +1240,9 @@ module meter_tb;
     // The largest burst that the harvest duty allows, 1,676 wraps and 16 record reads
     stream_wrap_burst("419 frames over 419 + 419 buckets preset to 32,767 and 16 record reads",
                       419, 419, 32767, 16, 1'b0);
+    // Review case C6 again with 600 host record reads before the frames
+    stream_wrap_burst("8,704 frames over 128 + 128 buckets preset to 32,700 and 600 record reads",
+                      8704, 128, 32700, 600, 1'b0);
     // Past the reserve with no harvest, so wraps are lost and must be counted exactly
     stream_wrap_burst("1,024 frames over 1,024 + 1,024 buckets preset to 32,767", 1024, 1024, 32767, 0, 1'b1);
   endtask
