@@ -136,14 +136,17 @@ The exact cycle of the snapshot is free.
 SRAM ports
 ----------
 
-Each SRAM is a 1M x 36 pipelined synchronous SRAM with no turnaround cycles. The controller keeps ADV/LD# low,
-and issues one read or write every core cycle. Write data goes out two clocks after its address. The SRAM
-clock pin is driven from the second output of the core PLL, shifted as given in the SRAM budget of the I/O
-timing budgets. Address, control, output data and output enable are driven from I/O registers.
+Each SRAM is a 1M x 36 pipelined synchronous SRAM with no turnaround cycles. The controller keeps ADV/LD# low
+and OE# low, and issues at most one read or write every core cycle, with a free cycle at each change between
+reading and writing. Write data goes out two clocks after its address. The SRAM clock pin is driven from the
+second output of the core PLL, shifted as given in the SRAM budget of the I/O timing budgets. Address,
+control, output data and output enable are driven from I/O registers.
 
 Inside the device, each controller accepts one request per core cycle and returns read data exactly 6 core
-cycles after the read request. A read issued after a write to the same address returns the written data. During
-a core reset the controller accepts no new request, and it completes every accepted write with its own data.
+cycles after the read request. A request in the other direction from the previous cycle's request is not
+allowed, and the requesters (the trie arbiter and the meter engine) hold it for one cycle. A read issued after
+a write to the same address returns the written data. During a core reset the controller accepts no new
+request, and it completes every accepted write with its own data.
 
 Quad-SPI port
 -------------

@@ -480,9 +480,10 @@ The refill walker is paced by an accumulator that adds 524,288 every core cycle 
 refill on each wrap. Refills are therefore 17 or 18 cycles apart, and a pass takes exactly 9,000,000 cycles
 (100 ms). A refill goes straight into the next issue slot, ahead of any host, reuse or packet operation that
 is waiting, so it waits only for the operation that is issuing its reads and for room in the write-back
-queue. Its reads still follow the write-backs already queued. With both ports at line rate a refill is
-executed 15 to 26 cycles after it is raised, so the executed refills keep within 12 cycles of the pacing.
-Above line rate the spread grows to about 20 cycles.
+queue. Its reads go ahead of the write-backs already queued, after a free cycle if the bus is writing. With
+both ports at line rate a refill is executed 15 to 25 cycles after it is raised, so the executed refills keep
+within 12 cycles of the pacing. Above line rate the spread grew to about 20 cycles on the engine before the
+free cycles were added, and it has not been measured since.
 
 Events and counter harvest
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,29 +824,51 @@ lookups a second.
 SRAM accesses
 ~~~~~~~~~~~~~
 
-Each SRAM gives about 63 M accesses a second (90 MHz at 70% efficiency).
+Each SRAM gives about 63 M accesses a second (90 MHz at 70% efficiency). The data bus needs one free cycle at
+each change between reading and writing (I/O timing budgets, SRAMs), and the budget below counts the free
+cycles against the same 63 M.
+
+The meter engine sends the reads of an operation back to back, and writes each record back as two adjacent
+words. In the worst mix the reads of every operation are preceded and followed by writes, which costs two
+free cycles per operation. The trie SRAM is read-only except for host writes, and a host write costs at most
+two free cycles. The quad-SPI port carries at most one trie write per two register words (16 SCLK cycles at
+50 MHz), 3.1 M a second.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
      - Derivation
-     - Accesses per second
-   * - meter, packets
+     - Per second
+   * - meter, packet accesses
      - 2.976 M frames x 2 records x 2 words x (read + write)
      - 23.8 M
-   * - meter, refill walker
+   * - meter, refill walker accesses
      - 524,288 buckets x 2 words x (read + write) / 100 ms
      - 21.0 M
+   * - meter, free cycles
+     - (2.976 M frames + 5.24 M refills) x 2
+     - 16.4 M
    * - meter, total
-     -
-     - 44.8 M of 63 M
+     - 44.8 M accesses and 16.4 M free cycles
+     - 61.2 M of 63 M
    * - trie, typical
      - 5.95 M lookups x 3 reads
      - 17.9 M of 63 M
    * - trie, worst
-     - 5.95 M lookups x 6 reads
-     - 35.7 M of 63 M
+     - 5.95 M lookups x 6 reads, 3.1 M host writes and 6.2 M free cycles
+     - 45.0 M of 63 M
+
+The requirements count 10.5 M accesses for a walker that touches one word per bucket. This walker reads and
+writes both words of every record, because the age and the drop counter live in word 1, so it takes 21.0 M.
+If the reads of the two buckets of an operation were split by writes, as a strict writes-first order allows,
+the meter SRAM would need 22.4 M free cycles and 67.2 M in all, over the 63 M. That is why the engine keeps
+the reads of an operation together.
+
+Host operations on the meter SRAM are left out. A host write of a record takes six register words, so the
+quad-SPI port carries at most about 0.9 M of them a second, and with two writes and two free cycles each they
+could take another 3.7 M. At that host rate during a two-port flood of minimum frames the meter SRAM would
+need 64.9 M, over the 63 M.
 
 Counter drains use the refill walker's own write, so they add no access. The peak-rate change uses the
 reserved field of the same two words, so it needs neither new words nor new accesses.
@@ -872,8 +895,8 @@ The requirement is 4 us from the first bit in to the first bit out on the inspec
      - first level, then 6 reads of about 8 cycles each at worst
      - 550 ns
    * - reorder, merge and meter
-     - 4 reads, 6 cycles of read latency, compute, about 15 cycles
-     - 170 ns
+     - 4 reads after up to 1 free cycle, 6 cycles of read latency, compute, about 16 cycles
+     - 180 ns
    * - decision crossing and transmit start
      - about 6 transmit cycles
      - 50 ns
@@ -897,8 +920,9 @@ Ordering
 --------
 
 Two Murphi models check the ordering rules before the RTL: ``murphi/meter_pipeline.m`` and
-``murphi/commit.m``. ``make model`` runs both with rumur. Each must finish within five minutes. Idle queue
-slots are undefined inside the models, because rumur has no option that does it.
+``murphi/commit.m``. ``make model`` runs both with rumur, the pipeline model under three issue rules. Each
+must finish within five minutes. Idle queue slots are undefined inside the models, because rumur has no option
+that does it.
 
 .. list-table::
    :header-rows: 1
@@ -908,16 +932,20 @@ slots are undefined inside the models, because rumur has no option that does it.
      - Time
      - Result
    * - meter_pipeline
-     - 1,049,552
-     - 34 s
+     - 1,332,128
+     - 102 s
      - no error, drain proved
    * - meter_pipeline with the second read ahead of writes
-     - 415,488
-     - 14 s
+     - 579,808
+     - 40 s
+     - no error, drain proved
+   * - meter_pipeline with the engine's issue rule
+     - 417,072
+     - 55 s
      - no error, drain proved
    * - commit
      - 6,724,206
-     - 150 s
+     - 258 s
      - no error, drain and commit completion proved
 
 Meter pipeline model
@@ -925,9 +953,10 @@ Meter pipeline model
 
 The model follows the engine cycle by cycle at the full read latency of 6 cycles. It has two buckets, up to
 three operations in flight, packet operations on one or two buckets, refills and host writes. A host write
-reads nothing, because it replaces the whole record. The issue stage
-sends one request per cycle, a queued write ahead of any read, and the reads of an operation in order. Read
-data returns in request order, and the oldest operation is computed once all its words are back. Compute uses
+reads nothing, because it replaces the whole record. The issue stage sends one request per cycle, a queued
+write ahead of any read, and the reads of an operation in order. A request in the other direction from the
+previous cycle's request waits one free cycle, in which nothing is sent. Read data returns in request order,
+and the oldest operation is computed once all its words are back. Compute uses
 the in-flight table with a one-cycle loop, and its writes go to the write queue. A record is reduced to a
 version counter in each word, advanced by every operation, and compute must see both words at the version left
 by the previous operation on that bucket in issue order. The model checks this on every compute, checks that
@@ -952,6 +981,12 @@ What the model needed:
   host writes (which need no read) outrun the one request per cycle, and the write queue grows without bound.
 * At three operations in flight, the in-flight table needs 5 entries and the write queue 6 words. At two
   operations in flight the table needs 4.
+* Every change between reading and writing costs a free cycle. The engine therefore lets reads go on ahead of
+  queued writes while the bus is reading, which keeps the reads of an operation together, and it sends the
+  reads of a refill ahead of queued writes, so that writes arriving during its wait do not push it off its
+  pacing. Writes then stay queued longer, and at three operations in flight the in-flight table needs 6
+  entries and the write queue 8 words. The engine's table keeps 8 records per lane, and its write-back queue
+  takes no operation whose pairs it could not hold.
 
 Commit model
 ~~~~~~~~~~~~
@@ -980,8 +1015,8 @@ What the model needed:
   reuse re-initializes a bucket under an operation that is still in the engine.
 * A shadow-table write during a commit must be ignored, because frames of the old epoch still read that bank.
 
-Each of these was seen to fail when the rule was changed. ``make -C murphi mutants`` plants nine such faults
-and passes only if the verifier refuses every one.
+Each of these was seen to fail when the rule was changed. ``make -C murphi mutants`` plants eleven such
+faults and passes only if the verifier refuses every one.
 
 Test plan
 ---------

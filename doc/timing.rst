@@ -68,14 +68,19 @@ L = 2.78 ns at the I/O cells.
      - 3.2 ns max
    * - Read data hold after the clock (``t_doh``)
      - 1.5 ns min
+   * - Clock to output low impedance (``t_clz``)
+     - 1.5 ns min
    * - Clock to output high impedance (``t_chz``)
      - 3.0 ns max
+   * - OE# to output valid and to high impedance (``t_oev``, ``t_oehz``)
+     - 3.0 ns max each
 
 The pipeline is counted in ``core_clk`` edges from the request cycle (cycle 0). The request is registered in
 the fabric at edge 1 and in the I/O cells at edge 2. The SRAM takes it at its clock edge 3, which reaches its
 pin at 3T - L plus the clock path. Write data leaves the I/O cells at edge 4 and is taken at SRAM edge 5. Read
 data comes out after SRAM edge 4 and is captured in the input registers at edge 5, then registered once in the
-fabric at edge 6, which gives the fixed latency of six cycles (``SRAM_RD_LATENCY``).
+fabric at edge 6, which gives the fixed latency of six cycles (``SRAM_RD_LATENCY``). A free cycle at a change
+of direction (below) only delays the request, so the latency stays at six cycles.
 
 Address, control and write data launch from the same kind of I/O register as the clock ODDR, so their pad
 delays cancel at the SRAM except for ``t_skew``. With T = 11.11 ns:
@@ -103,11 +108,44 @@ A lead of L balances the SRAM hold against the read hold. A larger lead gives th
 capture less, and at L = 4.7 ns the read hold is gone. With no shift at all the address would change on the
 edge that clocks the SRAM, leaving its hold to the board skew.
 
-Because the bus has no turnaround cycle, the two drivers overlap briefly when the direction changes. After a
-read the SRAM releases the bus t_chz after its edge, which is about 0.8 ns after the FPGA starts to drive the
-following write data. After a write the FPGA releases the bus t_out after edge 5, about 1.2 ns after the SRAM
-has started to drive the following read. Both overlaps are shorter than the fastest edge of the bus and are
-accepted. Series termination at the SRAM end of every data line is recommended to limit the current.
+The SRAM drives the data pins for a read from t_clz after SRAM edge 4 until t_chz after SRAM edge 5. The
+FPGA drives write data for exactly one core cycle, from edge 4 to edge 5 of its request, and its tristate
+registers switch with the same delay as the data registers. At the SRAM pins the FPGA drive therefore starts
+and ends L after an SRAM clock edge, give or take t_skew. At the FPGA pins the SRAM drive arrives 2 t_board
+later than at the SRAM pins, measured against the FPGA's own drive.
+
+A change of direction in consecutive request cycles makes both drivers overlap. After a read the SRAM turns
+off t_chz after the edge at which the FPGA starts to drive L later. After a write the SRAM turns on t_clz
+after the edge at which the FPGA stops driving L later. Every requester therefore leaves one free cycle at
+each change of direction, which moves the next driver a whole period away.
+
+.. list-table:: Data bus at a change of direction
+   :header-rows: 1
+
+   * - Sequence
+     - At the SRAM pins
+     - At the FPGA pins
+   * - Read, then write in the next cycle
+     - overlap t_chz - L + t_skew = 0.72 ns
+     - overlap t_chz - L + 2 t_board + t_skew = 1.92 ns
+   * - Write, then read in the next cycle
+     - overlap L - t_clz + t_skew = 1.78 ns
+     - overlap L - t_clz - 2 t_board + t_skew = 0.58 ns
+   * - Read, free cycle, write
+     - gap T + L - t_chz - t_skew = 10.39 ns
+     - gap T + L - t_chz - 2 t_board - t_skew = 9.19 ns
+   * - Write, free cycle, read
+     - gap T - L + t_clz - t_skew = 9.33 ns
+     - gap T - L + t_clz + 2 t_board - t_skew = 10.53 ns
+
+The simulation has no skew, and it shows overlaps of 1.42 ns (read, then write) and 1.28 ns (write, then read)
+on the design without the free cycle. The cost of the free cycles in SRAM bandwidth is derived in the SRAM
+accesses budget of the specification.
+
+OE# stays tied low, because it cannot replace the free cycle. After a read the data must stay on the bus until
+capture edge 5, which is also where the next write data leaves, and the outputs then need up to t_oehz to turn
+off. Before a read OE# could fall only once the FPGA has released the bus, and the data would then arrive
+t_oev later, past the setup of the capture edge.
 
 .. list-table:: Routed fabric delays next to the SRAM I/O cells (seed 1)
    :header-rows: 1

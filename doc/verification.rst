@@ -33,8 +33,13 @@ Models
        read data is driven after the next edge and captured by the controller on the edge after that, and
        write data is taken two edges after its address. Byte writes are taken with the address and ADV/LD#
        high continues a linear burst. Writes are applied before reads at each edge, so a read always returns
-       the newest data. The model checks setup and hold at its pins, reports unknown controls, address or
-       write data, and in Icarus it reports bus contention. Every word starts at 0, ``trie.hex`` and
+       the newest data. The model checks setup and hold at its pins and reports unknown controls, address or
+       write data. It reports bus contention whenever its own drive and the controller's drive enable are on
+       together at either end of the trace, and it reports write data taken while that enable is off. The
+       testbench takes the enables from the tristate registers of the data pins, which switch at the pads,
+       so the check works in Verilator too. The netlist has no stable names for these registers, and its run
+       leaves the check out. At the end the model prints its reads, writes, changes of direction and
+       contentions. Every word starts at 0, ``trie.hex`` and
        ``meter.hex`` are preloaded with ``$readmemh``, and ``meter_final.hex`` lists every word written through
        the pins.
    * - ``qspi_host``
@@ -59,8 +64,8 @@ The board traces and the SRAM figures below are assumed typical values, and they
    * - SRAM setup and hold at the pins
      - 1.4 ns, 0.4 ns
      - assumed
-   * - SRAM clock to data valid, data hold after the clock, clock to high impedance
-     - 3.2 ns, 1.5 ns, 3.0 ns
+   * - SRAM clock to data valid, data hold after the clock, clock to low and to high impedance
+     - 3.2 ns, 1.5 ns, 1.5 ns, 3.0 ns
      - assumed
    * - SRAM board trace, clock and other pins
      - 0.6 ns each
@@ -128,7 +133,9 @@ pins show, and it writes one line per check into ``summary.txt``.
    * - ``host_script``
      - No ``R`` mismatch, no ``POLL`` time-out, no unknown read data, no unparsed script line.
    * - ``sram_pins``
-     - No setup, hold, unknown-control or contention error at either SRAM once the checks are armed.
+     - No setup, hold, unknown-control or contention error at either SRAM once the checks are armed. The line
+       gives the number of contentions among the errors, and on the netlist it says that contention was not
+       checked.
    * - ``tx_framing``
      - Every transmitted frame has a correct preamble and SFD and no unknown data. A frame aborted with TX_ER is
        allowed only while a disturbance lasts, which is from a write to CONTROL or RESET, an RXSTOP or a PLLFAIL
@@ -213,7 +220,9 @@ Each model has a directed self-test in ``tb/models/selftest``, run by::
    tb/models/selftest/run.sh [icarus|verilator|both] [--broken]
 
 Every test prints ``N passed, N failed``. The SRAM test covers preload, read latency, read after write on the
-next cycle, byte writes, a burst, bus release, and one planted setup, hold and contention error each. The PHY test
+next cycle, byte writes, a burst, bus release, and one planted setup, hold and contention error each. It also
+checks that a read on the edge after a write is reported as contention, that a free cycle at each change of
+direction is not, and that write data taken without the drive enable is reported. The PHY test
 loops the PHY into the transmit monitor and compares bytes, start times, gaps, tags, RX_ER, the measured period at
 +100 ppm, the wander and an RXC stop. The quad-SPI test runs a script against a small register target and checks
 the writes, reads, two planted script failures, the event harvest, the PLL and RXSTOP requests, SCLK period and
@@ -272,6 +281,10 @@ the plusarg ``+PLANT=<check>``, and it passes only if every run fails with the e
    * - ``unknown_control``
      - ``vlan_padded`` (Icarus)
      - ``relay_inline`` is forced unknown for 1 ns, so ``no_unknown_controls`` must fail.
+   * - ``contention``
+     - ``vlan_padded``
+     - The meter SRAM model holds its outputs one period longer after a read, so it overlaps the write after
+       the free cycle and ``sram_pins`` must fail.
 
 Results
 -------
@@ -376,12 +389,11 @@ simulator is rebuilt.
    * - Run
      - Result
    * - Model self-tests, Icarus and Verilator
-     - SRAM 23 passed (22 in Verilator, which has no contention check), PHY 31 passed, quad-SPI 14 passed,
-       0 failed
+     - SRAM 27 passed, PHY 31 passed, quad-SPI 14 passed, 0 failed
    * - Model self-tests with planted faults
-     - every test fails (SRAM 7 in Icarus and 6 in Verilator, PHY 15, quad-SPI 3 failures)
+     - every test fails (SRAM 9 in Icarus and 8 in Verilator, PHY 15, quad-SPI 3 failures)
    * - Planted faults in the testbench checks
-     - all five caught
+     - all six caught
    * - Line coverage, 15 CI cases
      - 97.2% of 1,963 RTL line points (target 90%), lowest file ``supervisor.sv`` at 90.9%, every case passing
    * - Netlist smoke run, ``vlan_padded`` in Verilator
@@ -402,5 +414,7 @@ Known issues
   TX_ER for up to 925 byte times, although the frames are 64 bytes long. The frame is aborted correctly, but the
   port is blocked for about 7 us.
 - The PHY models ignore ``phy_rst_n``.
+- The SRAM bus contention check takes the controller's drive enables from the RTL hierarchy, so a netlist run
+  does not check contention.
 - The ``full`` case has not been run. Its traffic lasts about 112 ms, which takes about two hours in Verilator.
 - Every PLL failure in the cases only drops LOCK. No case stops a PLL clock (``sim_stop`` of the PLL model).

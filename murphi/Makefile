@@ -1,7 +1,7 @@
 # Murphi models
 
 BUILD ?= ../build/murphi
-MODELS := meter_pipeline meter_pipeline_second_read commit
+MODELS := meter_pipeline meter_pipeline_second_read meter_pipeline_engine commit
 
 .PHONY: all mutants clean $(MODELS)
 
@@ -10,11 +10,22 @@ all: $(MODELS)
 meter_pipeline commit:
 	./check.sh $@.m $(BUILD)
 
-# Check the engine's alternative issue rule with a generated copy of the model.
+# Check the second read of a bucket ahead of writes with a generated copy of the model.
 meter_pipeline_second_read:
 	@mkdir -p $(BUILD)
 	sed 's/SECOND_READ_AHEAD: false;/SECOND_READ_AHEAD: true;/' meter_pipeline.m > $(BUILD)/$@.m
 	@grep -q 'SECOND_READ_AHEAD: true;' $(BUILD)/$@.m || { echo "FAIL $@: option not found"; exit 1; }
+	./check.sh $(BUILD)/$@.m $(BUILD)
+
+# Check the engine's issue rule: reads go on ahead of queued writes while the bus is reading, and a refill
+# reads ahead of them. Writes stay queued longer, so the table needs 6 entries and the write queue 8 words.
+meter_pipeline_engine:
+	@mkdir -p $(BUILD)
+	sed -e 's/READS_AHEAD: false;/READS_AHEAD: true;/' -e 's/TABLE_SIZE:  5;/TABLE_SIZE:  6;/' \
+	    -e 's/WRITE_SLOTS: 6;/WRITE_SLOTS: 8;/' meter_pipeline.m > $(BUILD)/$@.m
+	@grep -q '^  READS_AHEAD: true;' $(BUILD)/$@.m && grep -q 'REFILL_READS_AHEAD: true;' $(BUILD)/$@.m && \
+	  grep -q 'TABLE_SIZE:  6;' $(BUILD)/$@.m && grep -q 'WRITE_SLOTS: 8;' $(BUILD)/$@.m || \
+	  { echo "FAIL $@: option not found"; exit 1; }
 	./check.sh $(BUILD)/$@.m $(BUILD)
 
 mutants:

@@ -14,6 +14,10 @@ const
   VERSIONS:    4;
   -- true lets the second read of a bucket go ahead of queued writes
   SECOND_READ_AHEAD: false;
+  -- true lets reads go on ahead of queued writes while the bus is reading
+  READS_AHEAD: false;
+  -- true lets the reads of a refill go ahead of queued writes
+  REFILL_READS_AHEAD: false;
 
 type
   bucket_t:  0..1;
@@ -28,6 +32,7 @@ type
   read_count_t:  0..4;
   wait_t:        0..LATENCY;
   kind_t: enum { PACKET, REFILL, HOST_WRITE };
+  request_t: enum { NO_REQUEST, READ_REQUEST, WRITE_REQUEST };
 
   record_t: array [word_t] of version_t;
 
@@ -67,6 +72,9 @@ var
   writes:    array [write_index_t] of write_t;
   write_count: write_count_t;
   writing_ops: op_count_t;
+
+  -- last cycle's request, for the free cycle at each change of direction
+  last_request: request_t;
 
 -- pipeline functions
 
@@ -163,15 +171,49 @@ begin
   return false;
 end;
 
--- SRAM request slot: a queued write first, else the next read
+-- The next read belongs to the oldest op with reads left.
+function refill_read_waiting(): boolean;
+begin
+  for k: op_index_t do
+    if k < op_count then
+      if ops[k].reads < reads_needed(ops[k]) then
+        return ops[k].kind = REFILL;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function read_waiting(): boolean;
+begin
+  for k: op_index_t do
+    if k < op_count then
+      if ops[k].reads < reads_needed(ops[k]) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- SRAM request slot: a queued write first, else the next read. A request
+-- in the other direction from the last cycle's waits one free cycle.
 procedure sram_request();
 var w: write_t;
     n: read_count_t;
     b: bucket_t;
     found: boolean;
     e: entry_count_t;
+    write_next: boolean;
 begin
-  if write_count > 0 & !(SECOND_READ_AHEAD & second_read_waiting()) then
+  write_next := write_count > 0 & !(SECOND_READ_AHEAD & second_read_waiting()) &
+                !(READS_AHEAD & read_waiting() & last_request = READ_REQUEST) &
+                !(REFILL_READS_AHEAD & refill_read_waiting());
+  if (write_next & last_request = READ_REQUEST) |
+     (!write_next & read_waiting() & last_request = WRITE_REQUEST) then
+    last_request := NO_REQUEST;
+  elsif write_next then
+    last_request := WRITE_REQUEST;
     w := writes[0];
     sram[w.bucket][w.word] := w.value;
     if w.word = 1 then
@@ -206,10 +248,12 @@ begin
       writing_ops := writing_ops - 1;
     end;
   else
+    last_request := NO_REQUEST;
     found := false;
     for k: op_index_t do
       if !found & k < op_count then
         if ops[k].reads < reads_needed(ops[k]) then
+          last_request := READ_REQUEST;
           found := true;
           n := ops[k].reads;
           b := read_bucket(ops[k], n);
@@ -377,6 +421,7 @@ begin
   undefine writes;
   write_count := 0;
   writing_ops := 0;
+  last_request := NO_REQUEST;
 end;
 
 -- properties

@@ -23,6 +23,10 @@ Seed    Fmax         Target       Result
 2       139.47 MHz   120 MHz      pass
 ======  ===========  ===========  ============
 
+Version 10, with a free cycle at each change of direction on the SRAM bus and the reads reordered
+around it, uses 7,803 LUTs and 5,349 FFs. It reaches 131.32 MHz on seed 1 and 121.27 MHz on seed
+2, and the worst path of both seeds is the compute step (the SRAM bus turn record has the lines).
+
 Lines from the two reports::
 
     Info:          TRELLIS_COMB:    7812/  83640     9%
@@ -74,8 +78,10 @@ Version  Fmax                  Worst path                                   Chan
                                condition and the op selection into the      next armed count, refill issued from the
                                reset of the candidate-op register           walker ahead of the candidate, top 48
                                                                             event words kept for the reuse list
-9        129.6, 139.5          compute step (seed 1), issue room into the   none
-                               registered list start (seed 2)
+9        129.6, 139.5          compute step (seed 1), issue room into the   free cycle at each change of direction,
+                               registered list start (seed 2)               reads ahead of queued writes while the
+                                                                            bus reads, refill reads ahead of writes
+10       131.3, 121.3          compute step (both seeds)                    none
 =======  ====================  ===========================================  ==========================================
 
 Figures are in MHz, from seeds 1 and 2 unless noted. Version 5 was timed on seeds 3 and 4

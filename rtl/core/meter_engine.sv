@@ -175,6 +175,7 @@ module meter_engine
   logic [1:0]                     read_lanes;
   logic [1:0][LOCAL_BUCKET_W-1:0] read_bucket;
   logic                           second_read;
+  logic                           refill_reading;
   logic [BUCKET_W-1:0]            second_bucket;
 
   // pair queue of write-backs
@@ -187,6 +188,10 @@ module meter_engine
   logic [PAIRS_W:0]   pair_count;
   logic [PAIRS_W+1:0] pairs_promised;
   logic               write_word;
+  logic               write_issue;
+  logic               read_issue;
+  logic               last_read;
+  logic               last_write;
   logic               pair_done;
   logic [PAIRS_W:0]   pair_push_count;
   logic [1:0]         lane_written;
@@ -400,6 +405,7 @@ module meter_engine
       op_count       <= '0;
       read_lanes     <= '0;
       second_read    <= 1'b0;
+      refill_reading <= 1'b0;
       pair_head      <= '0;
       pair_count     <= '0;
       write_word     <= 1'b0;
@@ -410,14 +416,17 @@ module meter_engine
       if (select)      op_tail <= op_tail + 1'b1;
       if (gather_done) op_head <= op_head + 1'b1;
 
-      // The second read of a record goes ahead of writes, so a record is never read torn.
+      // The second read of a record goes ahead of writes, so a record is never read torn. A
+      // change of direction waits one free cycle, because the SRAM and the FPGA would otherwise
+      // both drive the data bus for up to 2 ns. To save turns, reads go on ahead of queued writes
+      // while the bus is reading, and a refill reads ahead of them to keep its pacing.
       sram_req_valid <= 1'b0;
       sram_req_write <= 1'b0;
       if (second_read) begin
         sram_req_valid <= 1'b1;
         sram_req_addr  <= {second_bucket, 1'b1};
         second_read    <= 1'b0;
-      end else if (pair_count != '0) begin
+      end else if (write_issue) begin
         sram_req_valid <= 1'b1;
         sram_req_write <= 1'b1;
         sram_req_addr  <= {pair_front_bucket, write_word};
@@ -425,7 +434,7 @@ module meter_engine
                                      : record_word0(pair_front_record);
         write_word     <= !write_word;
         if (write_word) pair_head <= pair_head + 1'b1;
-      end else if (read_lanes != 2'b00) begin
+      end else if (read_issue) begin
         sram_req_valid <= 1'b1;
         if (read_lanes[0]) begin
           sram_req_addr  <= {1'b0, read_bucket[0], 1'b0};
@@ -439,12 +448,22 @@ module meter_engine
         second_read <= 1'b1;
       end
 
-      if (select) read_lanes <= select_op.words == 3'd0 ? 2'b00 : select_op.hit;
+      if (select) begin
+        read_lanes     <= select_op.words == 3'd0 ? 2'b00 : select_op.hit;
+        refill_reading <= select_op.kind == OP_REFILL;
+      end
       pair_count <= pair_count - (PAIRS_W + 1)'(pair_done) + pair_push_count;
     end
   end
 
-  assign pair_done = !second_read && pair_count != '0 && write_word;
+  // Pick the direction of the next request
+  assign last_read   = sram_req_valid && !sram_req_write;
+  assign last_write  = sram_req_valid && sram_req_write;
+  assign write_issue = !second_read && pair_count != '0 && !last_read &&
+                       !(refill_reading && read_lanes != 2'b00);
+  assign read_issue  = !second_read && read_lanes != 2'b00 &&
+                       (last_read || (!last_write && (pair_count == '0 || refill_reading)));
+  assign pair_done   = write_issue && write_word;
   assign pair_front_bucket = pair_bucket[pair_head];
   assign pair_front_record = pair_record[pair_head];
 

@@ -48,30 +48,38 @@ module trie_arbiter
   // round-robin grant
   logic [1:0] last_grant;
   logic [2:0] request;
+  logic [2:0] choice;
   logic [2:0] grant;
+  logic       turn;
 
   assign request = rst_n ? {host_req_valid, dst_valid, src_valid} : 3'b000;
 
   always_comb begin
-    grant = '0;
+    choice = '0;
     case (last_grant)
       FROM_SRC: begin
-        if      (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
+        if      (request[1]) choice = 3'b010;
+        else if (request[2]) choice = 3'b100;
+        else if (request[0]) choice = 3'b001;
       end
       FROM_DST: begin
-        if      (request[2]) grant = 3'b100;
-        else if (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
+        if      (request[2]) choice = 3'b100;
+        else if (request[0]) choice = 3'b001;
+        else if (request[1]) choice = 3'b010;
       end
       default: begin
-        if      (request[0]) grant = 3'b001;
-        else if (request[1]) grant = 3'b010;
-        else if (request[2]) grant = 3'b100;
+        if      (request[0]) choice = 3'b001;
+        else if (request[1]) choice = 3'b010;
+        else if (request[2]) choice = 3'b100;
       end
     endcase
   end
+
+  // Hold a change of direction for one free cycle, because the SRAM and the FPGA would
+  // otherwise both drive the data bus. last_grant does not move, so the held requester keeps
+  // its place in the order.
+  assign turn  = sram_req_valid && choice != '0 && sram_req_write != (choice[2] && host_req_write);
+  assign grant = turn ? 3'b000 : choice;
 
   assign src_ready      = grant[0];
   assign dst_ready      = grant[1];

@@ -63,6 +63,15 @@ module sram_ctrl (
     data_stage3  <= data_stage2;
   end
 
+`ifndef SYNTHESIS
+  // Check the free cycle at each change of direction
+  always @(posedge clk) begin
+    if (rst_n && req_valid && request_valid && req_write != request_write)
+      $error("sram_ctrl: %s requested right after a %s, with no free cycle for the bus to turn",
+             req_write ? "write" : "read", req_write ? "read" : "write");
+  end
+`endif
+
   // Track reads to the return cycle
   always_ff @(posedge clk) begin
     if (!rst_n) read_pending <= '0;

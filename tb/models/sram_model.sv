@@ -11,7 +11,9 @@ module sram_model #(
   parameter int    T_HOLD_PS    = 400,
   parameter int    T_CO_PS      = 3200,
   parameter int    T_DOH_PS     = 1500,
-  parameter int    T_CHZ_PS     = 3000
+  parameter int    T_CLZ_PS     = 1500,
+  parameter int    T_CHZ_PS     = 3000,
+  parameter bit    DRIVE_CHECK  = 1'b1
 ) (
   input  logic        clk,
   input  logic [19:0] addr,
@@ -21,12 +23,14 @@ module sram_model #(
   input  logic        adv_ld_n,
   input  logic        oe_n,
   input  logic [3:0]  bw_n,
+  input  logic [35:0] controller_drive,
   input  logic        check_enable,
   input  logic        dump_request,
   input  logic [31:0] dump_after_writes,
   input  logic        dump_now,
   output logic        dump_done,
   output logic [31:0] violations,
+  output logic [31:0] contentions,
   output logic [31:0] writes
 );
 
@@ -56,6 +60,12 @@ module sram_model #(
   assign #(BOARD_PS) drive_board = q_drive && !control_pin[4];
   assign dq = drive_board ? q_board : 36'bz;
 
+  // Drive enables at the SRAM pins
+  wire [35:0] controller_drive_pin;
+  wire        sram_drive_pin;
+  assign #(BOARD_PS) controller_drive_pin = controller_drive;
+  assign sram_drive_pin = q_drive && !control_pin[4];
+
   // Pipeline registers
   op_t         op_load, op_data;
   logic [19:0] addr_load, addr_data;
@@ -63,6 +73,19 @@ module sram_model #(
   logic [19:0] burst_base;
   logic [1:0]  burst_count;
   op_t         burst_op;
+
+  // Extra output hold after the last read, set by a testbench to plant contention
+  int     late_release_ps = 0;
+
+  // Access and direction counts
+  int     read_count      = 0;
+  int     write_count     = 0;
+  int     turn_count      = 0;
+  int     tight_to_write  = 0;
+  int     tight_to_read   = 0;
+  longint longest_overlap = 0;
+  op_t    last_access     = IDLE;
+  logic   last_adjacent   = 1'b0;
 
   // Timing bookkeeping
   longint last_clock_edge;
@@ -86,6 +109,7 @@ module sram_model #(
     string image_path;
     int    probe;
     violations          = 0;
+    contentions         = 0;
     writes              = 0;
     dump_done           = 1'b0;
     q                   = 36'bx;
@@ -180,6 +204,19 @@ module sram_model #(
       addr_now    = {burst_base[19:2], burst_base[1:0] + burst_count};
     end
 
+    // Count the access and any change of direction
+    if (check_enable && op_now == READ)  read_count++;
+    if (check_enable && op_now == WRITE) write_count++;
+    if (op_now != IDLE) begin
+      if (check_enable && last_access != IDLE && last_access != op_now) begin
+        turn_count++;
+        if (last_adjacent && op_now == WRITE) tight_to_write++;
+        if (last_adjacent && op_now == READ)  tight_to_read++;
+      end
+      last_access = op_now;
+    end
+    last_adjacent = op_now != IDLE;
+
     // Late write: data of the write loaded two edges ago
     data_edge = (op_data == WRITE);
     if (op_data == WRITE) begin
@@ -188,6 +225,9 @@ module sram_model #(
         violation($sformatf("write data setup %0d ps before the clock edge", $time - last_dq_change));
       if ($isunknown(data_in) && check_enable)
         violation($sformatf("unknown write data %h at %h", data_in, addr_data));
+      if (DRIVE_CHECK && controller_drive_pin != '1)
+        violation($sformatf("write data taken at %h while the controller drive enable is %h",
+                            addr_data, controller_drive_pin));
       merged = memory[addr_data];
       if (!bw_data[0]) merged[8:0]   = data_in[8:0];
       if (!bw_data[1]) merged[17:9]  = data_in[17:9];
@@ -204,10 +244,10 @@ module sram_model #(
     if (op_load == READ) begin
       q       <= #(T_DOH_PS) 36'bx;
       q       <= #(T_CO_PS) memory[addr_load];
-      q_drive <= #(T_DOH_PS) 1'b1;
+      q_drive <= #(T_CLZ_PS) 1'b1;
     end else if (q_drive) begin
       q       <= #(T_DOH_PS) 36'bx;
-      q_drive <= #(T_CHZ_PS) 1'b0;
+      q_drive <= #(T_CHZ_PS + late_release_ps) 1'b0;
     end
 
     // Advance the pipeline
@@ -219,21 +259,32 @@ module sram_model #(
     bw_load   = control_pin[3:0];
   end
 
-`ifndef VERILATOR
-  // Flag contention. Every 500 ps, a bit that the SRAM drives with a known
-  // value but that reads unknown at the FPGA side has a second driver.
+  // Flag contention from the two drive enables, at both ends of the trace. The controller's
+  // enable is taken at the FPGA pins, so this works in a two-state simulator too.
   initial begin
-    logic clash;
-    logic clash_seen;
-    clash_seen = 1'b0;
+    logic   overlap;
+    logic   overlap_now;
+    longint overlap_start;
+    overlap       = 1'b0;
+    overlap_start = 0;
     forever begin
-      #500;
-      clash = check_enable && drive_board && !$isunknown(q_board) && $isunknown(dq);
-      if (clash && !clash_seen) violation($sformatf("bus contention, dq %h while driving %h", dq, q_board));
-      clash_seen = clash;
+      @(controller_drive_pin or controller_drive or sram_drive_pin or drive_board);
+      overlap_now = DRIVE_CHECK && ((sram_drive_pin && controller_drive_pin != '0) ||
+                                    (drive_board && controller_drive != '0));
+      if (overlap_now && !overlap) overlap_start = $time;
+      if (!overlap_now && overlap && $time > overlap_start && check_enable) begin
+        contentions = contentions + 1;
+        if ($time - overlap_start > longest_overlap) longest_overlap = $time - overlap_start;
+        violation($sformatf("bus contention for %0d ps from %0d ps, both the SRAM and the controller drive dq",
+                            $time - overlap_start, overlap_start));
+      end
+      overlap = overlap_now;
     end
   end
-`endif
+
+  final $display("%s: %0d reads, %0d writes, %0d changes of direction, %0d read to write and %0d write to read with no free cycle, %0d contentions, longest %0d ps",
+                 NAME, read_count, write_count, turn_count, tight_to_write, tight_to_read, contentions,
+                 longest_overlap);
 
   // Dump every word written through the pins, once the requested number of
   // writes has arrived, so that words of later operations are left out

@@ -33,6 +33,7 @@ plant dump vlan_padded verilator "FAIL meter_dump"
 plant abort reset_rx verilator "FAIL tx_framing"
 plant timeout vlan_padded verilator "FAIL timeout"
 plant unknown_control vlan_padded icarus "FAIL no_unknown_controls"
+plant contention vlan_padded verilator "FAIL sram_pins"
 
 [ $status = 0 ] && echo "plant: every planted fault was caught" || echo "plant: FAILED"
 exit $status

@@ -17,6 +17,7 @@ module tb_top;
   initial begin
     if (!$value$plusargs("PLANT=%s", plant)) plant = "";
     if (plant == "latency") latency_limit = 100_000;
+    if (plant == "contention") meter_sram.late_release_ps = 11_112;
     if (plant != "") $display("testbench: fault planted in the %s check", plant);
   end
 
@@ -149,18 +150,37 @@ module tb_top;
   logic [31:0]  trie_violations, meter_violations;
   logic [31:0]  trie_writes, meter_writes;
 
-  sram_model #(.NAME("trie"), .IMAGE("trie.hex")) trie_sram (
+  logic [31:0]  trie_contentions, meter_contentions;
+
+  // Take the data pin enables from the tristate registers, which switch at the pads. The
+  // netlist has no stable names for them, so its run leaves the contention check out.
+  logic [35:0]  trie_drive, meter_drive;
+`ifdef NETLIST
+  localparam bit DRIVE_CHECK = 1'b0;
+  assign trie_drive  = '0;
+  assign meter_drive = '0;
+`else
+  localparam bit DRIVE_CHECK = 1'b1;
+  for (genvar i = 0; i < 36; i++) begin : drive_taps
+    assign trie_drive[i]  = !dut.trie_sram.data_pins[i].pin_tristate;
+    assign meter_drive[i] = !dut.meter_sram.data_pins[i].pin_tristate;
+  end
+`endif
+
+  sram_model #(.NAME("trie"), .IMAGE("trie.hex"), .DRIVE_CHECK(DRIVE_CHECK)) trie_sram (
     .clk(trie_sram_clk), .addr(trie_addr_pad), .dq(trie_sram_dq), .ce_n(trie_ce_n_pad),
     .we_n(trie_we_n_pad), .adv_ld_n(trie_sram_adv_ld_n), .oe_n(trie_sram_oe_n), .bw_n(trie_sram_bw_n),
+    .controller_drive(trie_drive),
     .check_enable(checks_armed), .dump_request(1'b0), .dump_after_writes(32'd0), .dump_now(1'b0), .dump_done(),
-    .violations(trie_violations), .writes(trie_writes)
+    .violations(trie_violations), .contentions(trie_contentions), .writes(trie_writes)
   );
 
-  sram_model #(.NAME("meter"), .IMAGE("meter.hex")) meter_sram (
+  sram_model #(.NAME("meter"), .IMAGE("meter.hex"), .DRIVE_CHECK(DRIVE_CHECK)) meter_sram (
     .clk(meter_sram_clk), .addr(meter_addr_pad), .dq(meter_sram_dq), .ce_n(meter_ce_n_pad),
     .we_n(meter_we_n_pad), .adv_ld_n(meter_sram_adv_ld_n), .oe_n(meter_sram_oe_n), .bw_n(meter_sram_bw_n),
+    .controller_drive(meter_drive),
     .check_enable(checks_armed), .dump_request, .dump_after_writes(logged_writes), .dump_now, .dump_done,
-    .violations(meter_violations), .writes(meter_writes)
+    .violations(meter_violations), .contentions(meter_contentions), .writes(meter_writes)
   );
 
   // Host
@@ -457,11 +477,16 @@ module tb_top;
       $fdisplay(summary_fd, "PASS host_script (%0d reads)", host_reads);
     end
     if (trie_violations != 0 || meter_violations != 0) begin
-      $fdisplay(summary_fd, "FAIL sram_pins: %0d trie and %0d meter SRAM setup, hold, unknown or contention errors",
-                trie_violations, meter_violations);
+      $fdisplay(summary_fd, "FAIL sram_pins: %0d trie and %0d meter SRAM setup, hold, unknown or contention errors, %0d and %0d of them bus contention",
+                trie_violations, meter_violations, trie_contentions, meter_contentions);
       failed = 1'b1;
     end else begin
-      $fdisplay(summary_fd, "PASS sram_pins (%0d trie and %0d meter SRAM writes)", trie_writes, meter_writes);
+      if (DRIVE_CHECK)
+        $fdisplay(summary_fd, "PASS sram_pins (%0d trie and %0d meter SRAM writes, no bus contention)",
+                  trie_writes, meter_writes);
+      else
+        $fdisplay(summary_fd, "PASS sram_pins (%0d trie and %0d meter SRAM writes, bus contention not checked on the netlist)",
+                  trie_writes, meter_writes);
     end
 `ifdef NETLIST
     // Without the meter log only the frames show that the datapath works

@@ -18,16 +18,21 @@ module sram_selftest;
   logic        dump_request = 1'b0;
   logic        dump_done;
   logic [31:0] violations;
+  logic [31:0] contentions;
   logic [31:0] writes;
   wire  [35:0] dq;
 
   logic [35:0] dq_out = '0;
   logic        dq_oe = 1'b0;
+  logic        stray_drive = 1'b0;
+  logic        hide_enable = 1'b0;
   logic [35:0] dq_out_late;
   logic        dq_oe_late;
+  logic        drive;
   assign #(OUTPUT_DELAY_PS) dq_out_late = dq_out;
   assign #(OUTPUT_DELAY_PS) dq_oe_late  = dq_oe;
-  assign dq = dq_oe_late ? dq_out_late : 36'bz;
+  assign drive = dq_oe_late || stray_drive;
+  assign dq = drive ? dq_out_late : 36'bz;
 
   int passed = 0;
   int failed = 0;
@@ -35,8 +40,9 @@ module sram_selftest;
 
   sram_model #(.NAME("selftest"), .IMAGE("selftest.hex")) sram (
     .clk, .addr, .dq, .ce_n, .we_n, .adv_ld_n, .oe_n, .bw_n,
-    .check_enable, .dump_request, .dump_after_writes(32'd16), .dump_now(1'b0), .dump_done,
-    .violations, .writes
+    .controller_drive({36{drive && !hide_enable}}),
+    .check_enable, .dump_request, .dump_after_writes(32'd20), .dump_now(1'b0), .dump_done,
+    .violations, .contentions, .writes
   );
 
   always #(PERIOD_PS / 2) clk = ~clk;
@@ -113,7 +119,7 @@ module sram_selftest;
 
   initial begin
     if (!$value$plusargs("OUT=%s", out_dir)) out_dir = ".";
-    $display("sram selftest: preload, latency, read after write, byte writes, burst, pin checks");
+    $display("sram selftest: preload, latency, read after write, byte writes, burst, pin checks, contention");
 
     // Read the preloaded words
     repeat (4) @(posedge clk);
@@ -133,7 +139,9 @@ module sram_selftest;
       check($sformatf("write then read %0d gives %h", i, value), value === 36'hA00000000 + 36'(i * 3));
     end
 
-    // Back-to-back read after write to one address
+    // Back-to-back read after write to one address. The pin checks are off, because the
+    // read drives the bus while the write data is still on it.
+    check_enable = 1'b0;
     cycle(1'b0, 1'b1, 20'h200, edge_a, 1'b0, 4'h0, 36'h111111111);
     cycle(1'b0, 1'b0, 20'h200, edge_a);
     cycle(1'b0, 1'b1, 20'h200, edge_b, 1'b0, 4'h0, 36'h222222222);
@@ -142,6 +150,7 @@ module sram_selftest;
     wait_read(edge_b);
     check($sformatf("read right after a write sees it (%h)", read_data(edge_a)), read_data(edge_a) === 36'h111111111);
     check($sformatf("second read after write sees the newer value (%h)", read_data(edge_b)), read_data(edge_b) === 36'h222222222);
+    check_enable = 1'b1;
 
     // Byte writes
     cycle(1'b0, 1'b1, 20'h300, edge_a, 1'b0, 4'h0, 36'hFFFFFFFFF);
@@ -152,6 +161,7 @@ module sram_selftest;
 
     // Burst read with ADV/LD# high
     for (int i = 0; i < 4; i++) cycle(1'b0, 1'b1, 20'h400 + 20'(i), edge_a, 1'b0, 4'h0, 36'h40 + 36'(i));
+    cycle(1'b1, 1'b0, 20'h0, edge_a);  // free cycle before the reads
     cycle(1'b0, 1'b0, 20'h402, edge_a);
     cycle(1'b0, 1'b0, 20'h0, edge_b, 1'b1);
     cycle(1'b1, 1'b0, 20'h0, edge_c);
@@ -187,32 +197,59 @@ module sram_selftest;
     repeat (3) @(posedge clk);
     check($sformatf("hold violation reported (%0d)", violations - start_count), violations > start_count);
 
-`ifndef VERILATOR
     // Driving the bus during a read data phase must be reported
-    start_count = violations;
+    start_count = contentions;
     cycle(1'b0, 1'b0, 20'h100, edge_a);
     @(posedge clk);
     #(OUTPUT_DELAY_PS);
     ce_n = 1'b1;
-    force dq_oe = 1'b1;
-    force dq_out = 36'h0;
+    stray_drive = 1'b1;
     repeat (2) @(posedge clk);
-    release dq_oe;
-    release dq_out;
+    stray_drive = 1'b0;
     repeat (2) @(posedge clk);
-    check($sformatf("contention reported (%0d)", violations - start_count), violations > start_count);
-`endif
+    check($sformatf("contention reported (%0d)", contentions - start_count), contentions > start_count);
+
+    // A read on the edge after a write overlaps the write data
+    start_count = contentions;
+    cycle(1'b0, 1'b1, 20'h500, edge_a, 1'b0, 4'h0, 36'h123123123);
+    cycle(1'b0, 1'b0, 20'h500, edge_b);
+    repeat (4) cycle(1'b1, 1'b0, 20'h0, edge_c);
+    check($sformatf("write then read on the next edge reported (%0d)", contentions - start_count),
+          contentions == start_count + 1);
+
+    // A free cycle at each change of direction leaves the bus to one driver
+    start_count = contentions;
+    cycle(1'b0, 1'b1, 20'h501, edge_a, 1'b0, 4'h0, 36'h456456456);
+    cycle(1'b1, 1'b0, 20'h0, edge_a);
+    cycle(1'b0, 1'b0, 20'h501, edge_a);
+    cycle(1'b0, 1'b0, 20'h500, edge_b);
+    cycle(1'b1, 1'b0, 20'h0, edge_c);
+    cycle(1'b0, 1'b1, 20'h502, edge_c, 1'b0, 4'h0, 36'h789789789);
+    repeat (4) cycle(1'b1, 1'b0, 20'h0, edge_c);
+    check($sformatf("no contention with a free cycle at each change (%0d)", contentions - start_count),
+          contentions == start_count);
+    check($sformatf("reads across the free cycles give %h and %h", read_data(edge_a), read_data(edge_b)),
+          read_data(edge_a) === 36'h456456456 && read_data(edge_b) === 36'h123123123);
+
+    // Write data taken without the drive enable must be reported, so a dead enable tap fails
+    start_count = violations;
+    hide_enable = 1'b1;
+    cycle(1'b0, 1'b1, 20'h503, edge_a, 1'b0, 4'h0, 36'h0AB0AB0AB);
+    repeat (4) cycle(1'b1, 1'b0, 20'h0, edge_c);
+    hide_enable = 1'b0;
+    check($sformatf("write without the drive enable reported (%0d)", violations - start_count),
+          violations == start_count + 1);
 
     // Dump every written word
     check_enable = 1'b0;
     dump_request = 1'b1;
     #1000;
-    check($sformatf("dump taken after the 16 writes (%0d)", writes), dump_done && writes == 16);
+    check($sformatf("dump taken after the 20 writes (%0d)", writes), dump_done && writes == 20);
     fd = $fopen($sformatf("%s/selftest_final.hex", out_dir), "r");
     lines = 0;
     while (fd != 0 && $fgets(text, fd) != 0) lines++;
     if (fd != 0) $fclose(fd);
-    check($sformatf("dump lists the %0d written words (%0d lines)", 8 + 1 + 1 + 4, lines), lines == 14);
+    check($sformatf("dump lists the %0d written words (%0d lines)", 8 + 1 + 1 + 4 + 4, lines), lines == 18);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -503,6 +503,8 @@ module tb_lookup;
     check(commit_in_flight >= 4, $sformatf("only %0d frames in flight at the commits", commit_in_flight));
     check(reuse_waiting > 0, "no op waited for the reuse list");
     check(old_passed_held > 0, "no old-epoch op passed a held new-epoch op of the other port");
+    check(u_sram.turns > 0 && u_sram.tight_turns == 0,
+          $sformatf("%0d changes of direction at the SRAM, %0d with no free cycle", u_sram.turns, u_sram.tight_turns));
     $display("%0d old-epoch ops passed a held new-epoch op of the other port", old_passed_held);
     $display("%0d host reads, %0d ops with a hit", host_returned, hits);
     $display("contexts busy at most: source %0d, destination %0d; %0d cycles with a descriptor held",

@@ -35,4 +35,23 @@ module meter_sram_model
   assign rd_valid = pipe_valid[SRAM_RD_LATENCY - 1];
   assign rd_data  = pipe_data[SRAM_RD_LATENCY - 1];
 
+  // Count changes of direction, and those with no free cycle between them
+  int   turns       = 0;
+  int   tight_turns = 0;
+  logic seen        = 1'b0;
+  logic last_valid  = 1'b0;
+  logic last_write  = 1'b0;
+
+  always @(posedge clk) begin
+    if (req_valid) begin
+      if (seen && req_write != last_write) begin
+        turns++;
+        if (last_valid) tight_turns++;
+      end
+      seen       = 1'b1;
+      last_write = req_write;
+    end
+    last_valid = req_valid;
+  end
+
 endmodule

@@ -1084,6 +1084,8 @@ module meter_tb;
     check(sent_refill.size() == 0, "every refill was executed");
     check(expected_events.size() == 0, $sformatf("%0d expected events not seen", expected_events.size()));
     check_final();
+    check(sram.turns > 0 && sram.tight_turns == 0,
+          $sformatf("%0d changes of direction at the SRAM, %0d with no free cycle", sram.turns, sram.tight_turns));
 
     $display("logged %0d packet ops (%0d dropped), %0d refills, %0d host ops, %0d reuses, %0d wraps, %0d drains",
              packets_logged, drops_seen, refills_logged, hosts_logged, reuses_logged, wraps_seen, drains_seen);

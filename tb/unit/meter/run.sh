@@ -1,6 +1,7 @@
 #!/bin/sh
 # Meter engine unit test in Icarus and Verilator, and copies of the engine with the reuse order,
-# the refill issue or the reuse room broken, which must fail. Usage: run.sh [icarus|verilator|mutant|all]
+# the refill issue, the reuse room or the free cycle at a change of direction broken, which must
+# fail. Usage: run.sh [icarus|verilator|mutant|all]
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -90,6 +91,8 @@ if [ "$SIMULATORS" = mutant ] || [ "$SIMULATORS" = all ]; then
      s/select_pairs  = refill_valid ? 2'd1/select_pairs = refill_valid \&\& !candidate_valid ? 2'd1/" +pacing_only
   run_mutant reuse_waits "the reuse list waits for room in the whole event FIFO" \
     "s/      reuse_take     = 1'b1;/      reuse_take     = record_room;/" +reserve_only
+  run_mutant no_free_cycle "a write follows a read with no free cycle for the bus to turn" \
+    "s/assign write_issue = !second_read \&\& pair_count != '0 \&\& !last_read \&\&/assign write_issue = !second_read \&\& pair_count != '0 \&\&/"
 fi
 
 exit $status
