@@ -48,6 +48,7 @@ decision_timeout decision_timeout verilator FAIL decision_timeout
 meter_reads meter_torn_record verilator FAIL meter_reads
 tx_abort reset_rx verilator FAIL tx_abort
 rx_reset_end reset_rx verilator FAIL rx_reset_end
+contention vlan_padded verilator FAIL sram_pins
 LIST
 while [ $running -gt 0 ]; do
   wait -n || status=1

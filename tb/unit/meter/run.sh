@@ -1,7 +1,7 @@
 #!/bin/sh
 # Meter engine unit test in Icarus and Verilator, and copies of the engine with the reuse order,
-# the refill issue, the reuse room or the event room broken, which must fail.
-# Usage: run.sh [icarus|verilator|mutant|all]
+# the refill issue, the reuse room, the event room or the free cycle at a change of direction
+# broken, which must fail. Usage: run.sh [icarus|verilator|mutant|all]
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -97,6 +97,8 @@ if [ "$SIMULATORS" = mutant ] || [ "$SIMULATORS" = all ]; then
     "s/< 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE);/< 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE - 512);/" +burst_only
   run_mutant lost_uncounted "a lost wrap is not counted" \
     "s/          lost_count   <= lost_count + 1'b1;/          lost_count   <= lost_count;/" +burst_only
+  run_mutant no_free_cycle "a write follows a read with no free cycle for the bus to turn" \
+    "s/assign write_issue = !second_read \&\& pair_count != '0 \&\& !last_read \&\&/assign write_issue = !second_read \&\& pair_count != '0 \&\&/"
 fi
 
 exit $status
