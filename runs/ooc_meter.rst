@@ -12,22 +12,37 @@ nextpnr-ecp5 0.11.1 were used, LFE5U-85F speed 8, static placer.
 Results
 -------
 
-The current netlist, version 10, stops drains at 2,000 words of the event FIFO instead of 3,792, which
-leaves a wrap reserve of 2,048 words. It uses 7,796 LUTs, 5,348 FFs, 342 LUT RAM cells (``TRELLIS_RAMW``) and
-8 EBRs, all of them in the event FIFO (4,096 words of 36 bits). It uses no multiplier.
+The current netlist, version 11, combines the two changes made after version 9: a free cycle at each change of
+direction on the SRAM bus with the reads reordered around it, and the drain line moved from 3,792 to 2,000
+words with host record reads limited to 48 words above it. It uses 7,782 LUTs, 5,349 FFs, 342 LUT RAM cells
+(``TRELLIS_RAMW``) and 8 EBRs, all of them in the event FIFO (4,096 words of 36 bits). It uses no multiplier.
 
 ======  ===========  ===========  ============
 Seed    Fmax         Target       Result
 ======  ===========  ===========  ============
-1       130.65 MHz   120 MHz      pass
-2       127.65 MHz   120 MHz      pass
+1       133.19 MHz   120 MHz      pass
+2       125.58 MHz   120 MHz      pass
 ======  ===========  ===========  ============
 
-Version 10, with a free cycle at each change of direction on the SRAM bus and the reads reordered
-around it, uses 7,803 LUTs and 5,349 FFs. It reaches 131.32 MHz on seed 1 and 121.27 MHz on seed
-2, and the worst path of both seeds is the compute step (the SRAM bus turn record has the lines).
+Lines from the two reports of version 11::
 
-Lines from the two reports::
+    seed 1
+    Info: Max frequency for clock 'clk': 133.19 MHz (PASS at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source event_count_TRELLIS_FF_Q_7.Q
+    Info:      setup  0.00  7.51 Source bundle_wrap_memory.0.0_DO_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+    Info: 2.87 ns logic, 4.64 ns routing
+    seed 2
+    Info: Max frequency for clock 'clk': 125.58 MHz (PASS at 120.00 MHz)
+    Info:      setup  0.00  7.96 Source reuse_start_TRELLIS_FF_Q.DI
+    Info: 2.12 ns logic, 5.84 ns routing
+
+The seed 1 path runs from the FIFO count through the room compare into the wrap flag of the event
+serializer, and the seed 2 path from the drain-room flag through the issue room into the registered list
+start. Each of the two changes alone was timed as version 10 on its own branch (drain line: 130.65 and
+127.65 MHz; free cycle: 131.32 and 121.27 MHz).
+
+Version 9, before both changes, used 7,812 LUTs. Its report lines::
+
 
     Info:          TRELLIS_COMB:    7812/  83640     9%
     Info:            TRELLIS_FF:    5348/  83640     6%
@@ -85,7 +100,10 @@ Version  Fmax                  Worst path                                   Chan
 9        129.6, 139.5          compute step (seed 1), issue room into the   free cycle at each change of direction,
                                registered list start (seed 2)               reads ahead of queued writes while the
                                                                             bus reads, refill reads ahead of writes
-10       131.3, 121.3          compute step (both seeds)                    none
+10       130.7, 127.7 and      FIFO count into the serializer, compute      both changes merged
+         131.3, 121.3          step (two branches, see above)
+11       133.2, 125.6          FIFO count into the wrap flag (seed 1),      none
+                               drain room into the list start (seed 2)
 =======  ====================  ===========================================  ==========================================
 
 Figures are in MHz, from seeds 1 and 2 unless noted. Version 5 was timed on seeds 3 and 4
