@@ -198,9 +198,10 @@ Register behaviour
        reset starts.
    * - EVENT_LO, EVENT_HI
      - EVENT_LO shows the head word without a side effect. A read of EVENT_HI with bit 31 set pops the head
-       word after the read has completed. Read EVENT_LO first, then EVENT_HI. An EVENT_HI read that
-       directly follows an EVENT_LO read answers with the valid bit and type that EVENT_LO saw, so a word pushed
-       into an empty FIFO between the two reads stays for the next read and is never popped half read.
+       word after the read has completed. Read EVENT_LO and EVENT_HI in one read transaction, EVENT_LO first.
+       A read of EVENT_LO alone prefetches EVENT_HI, so a separate EVENT_HI read can show a newer word. An EVENT_HI
+       read that directly follows an EVENT_LO read answers with the valid bit and type that EVENT_LO saw, so a word
+       pushed into an empty FIFO between the two reads stays for the next read and is never popped half read.
    * - EVENT_COUNT
      - words in the FIFO, at most 4,096
    * - TRIE_ADDR, TRIE_DATA_LO, TRIE_DATA_HI
@@ -214,7 +215,8 @@ Register behaviour
    * - METER_BUCKET, METER_W0_LO to W1_HI, METER_CMD
      - Writing 1 to METER_CMD queues a host write of the record, and 2 a host read. A record that you
        write must leave both counters below 16,384, which the harvest duty assumes. A read waits in the
-       engine while the event FIFO holds 2,048 words or more, and it then queues a RECORD
+       engine while the event FIFO and its staging registers hold 2,048 words or more, and it then queues a
+       RECORD
        header and both record words in the event FIFO. A METER_CMD write while STATUS bit 15 is set is
        refused.
    * - RULE, PROFILE, RANGE, L1
@@ -251,11 +253,12 @@ write them for the next operation while the previous one waits.
      - the previous bucket has not yet been taken, or the list holds 16 buckets
      - required
 
-The trie arbiter grants a waiting host request within 3 core cycles, and two trie operation writes are at
+The trie arbiter grants a waiting host request within 4 core cycles (3, and a free cycle when the bus
+turns), and two trie operation writes are at
 least 8 SCLK periods apart, which is 13 core cycles or more at 50 MHz. A trie operation is therefore never
 refused, and you need not poll bit 14. The meter engine can hold a host operation for longer, because a
-refill wins the issue slot and a host read waits for room for its three words in the event FIFO. While the
-FIFO is full, bit 15 stays set until you read events.
+refill wins the issue slot and a host read waits while the event FIFO holds 2,048 words or more. Bit 15 then
+stays set until you read events.
 
 A meter record is written as follows:
 
@@ -355,10 +358,10 @@ operation.
    * - event FIFO full
      - The top 48 words are kept for the reuse list, which therefore never waits. A WRAP event that finds
        4,048 words or more in the FIFO is lost and counted, STATUS bit 10 is set, and a LOST word with the
-       count is queued once there is room. A drain is not done while the FIFO holds 2,000 words or more with
-       the operations in flight counted, and the counter stays for a later pass. A host record read waits in
-       the meter engine until there is room for its three words outside the kept 48. Packet operations never
-       wait.
+       count is queued once there is room. A drain is not done unless the FIFO and its staging registers
+       hold fewer than 1,992 words (the 2,000-word drain line less 8 for drains in flight), and the counter
+       stays for a later pass. A host record read waits in the meter engine until the FIFO and its staging
+       registers hold fewer than 2,048 words. Packet operations never wait.
    * - decisions for a port in reset
      - While the transmit domain is in reset, the meter engine drops the decisions of both pairs, and the
        frames are counted as lost decisions when the forwarder next compares frame numbers. After a receive

@@ -528,10 +528,12 @@ while drains are refused.
      - fewer than 4,048 words
      - lost and counted (WRAP), or held until there is room (LOST)
    * - RECORD of a host read
-     - fewer than 2,048 words with every operation in flight counted
+     - fewer than 2,048 words, with the staged words counted, when the read passes the check (reads already
+       past it can add up to 21 words)
      - the read waits in the engine while packet and refill operations go on
    * - DRAIN
-     - fewer than 2,000 words with every operation in flight counted
+     - fewer than 1,992 words, with the staged words counted (8 words less than the drain line of 2,000, for
+       the drains in flight)
      - the counter is left for a later pass
 
 When a refill finds hits or drops at 16,384 or more, it subtracts 16,384 and queues a DRAIN event if the limit
@@ -788,9 +790,9 @@ TRIE_CMD, METER_CMD or REUSE) that finds its port still holding the previous one
 effect and sets STATUS bit 13, and STATUS bits 14 to 16 show which port is busy. A busy bit is set only by
 an operation write, so a poll that reads it as 0 guarantees that the next write of that kind is accepted.
 
-The trie arbiter grants the host within 3 core cycles, and two trie operation writes are at least 13 core
+The trie arbiter grants the host within 4 core cycles, and two trie operation writes are at least 13 core
 cycles apart at 50 MHz, so trie operations are never refused. A meter operation waits behind refills,
-and a host read also waits for room for its three words in the event FIFO, so you must poll bit 15 before
+and a host read also waits while the event FIFO holds 2,048 words or more, so you must poll bit 15 before
 each METER_CMD write. You must poll bit 16 before each REUSE write, because the list refuses a 17th bucket.
 The interface specification gives the sequences.
 

@@ -1038,9 +1038,9 @@ module meter_engine
       // drain backlog builds up while the host meets its harvest duty.
       drain_room  <= 32'(fifo_count) + 32'(staged_words) + 32'd8
                    < 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE);
-      // A host record read takes at most 48 words above the drain line, the share that the wrap
-      // reserve allows for, and otherwise waits for a harvest.
-      record_room <= 32'(fifo_count) + 32'(staged_words) + 32'(4 * (OPS + 3))
+      // Host record reads take about 48 words above the drain line, the share that the wrap
+      // reserve allows for, and otherwise wait for a harvest.
+      record_room <= 32'(fifo_count) + 32'(staged_words)
                    < 32'(EVENT_DEPTH - DRAIN_RESERVE - REUSE_RESERVE + 48);
     end
   end

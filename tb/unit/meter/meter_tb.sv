@@ -1023,7 +1023,9 @@ module meter_tb;
     end
     filled = int'(event_count);
     $display("  %0d host reads sent, %0d words in the event FIFO, the last read waits", reads, filled);
-    check(filled >= 2048 - 48 && filled < 2048, $sformatf("host reads stop below 2,048 words (%0d)", filled));
+    // Reads already past the room check add three words each.
+    check(filled >= 2048 && filled <= 2048 + 3 * (dut.OPS + 3),
+          $sformatf("host reads stop at 2,048 words and the reads in the pipeline (%0d)", filled));
 
     // Run a full reuse list
     for (int index = 0; index < REUSE_LIST; index++) begin
@@ -1181,12 +1183,12 @@ module meter_tb;
     for (int index = 0; index < frames; index++)
       send_packet(1'(index % 2), 1'b1, make_bucket(1'b0, 6'(TARGET_RANGE), 12'(index % targets)),
                   1'b1, make_bucket(1'b1, 6'(TARGET_RANGE), 12'(index % targets)), 0);
-    // Host reads past the 48 words allowed above the drain line wait for the harvest below.
+    // Host reads past the words allowed above the drain line wait for the harvest below.
     while (sent_port0.size() != 0 || sent_port1.size() != 0 || (reads <= 16 && sent_host.size() != 0))
       @(posedge clk);
     flood_time = int'(cycle) - start;
     if (reads > 16)
-      check(!reads_issued, "host reads past the 48 words wait for the harvest");
+      check(!reads_issued, "host reads past 2,048 words wait for the harvest");
     repeat (100) @(posedge clk);
     wraps = wraps_seen - wraps_before;
     expected_wraps = 0;
