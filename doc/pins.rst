@@ -211,9 +211,9 @@ The open flow can set the drive strength only on 3.3 V pins, so the 2.5 V and 1.
 drive of their I/O type.
 
 There is no MDIO master in the design. MDC is held low and MDIO is released to its pull-up, so the PHYs run
-on their strap settings (RGMII with the receive clock delay enabled in the PHY). The PHY reset is held low for
-2^17 oscillator cycles after configuration (13.5 ms nominal, at least 11.7 ms at the oscillator's fast
-limit). The PHY interrupt is shown on the LED chain and raises the host interrupt.
+on their strap settings (RGMII with the receive clock delay disabled in the PHY, as the RGMII receive budget
+requires). The PHY reset is held low for 2^17 oscillator cycles after configuration (13.5 ms nominal, at
+least 11.7 ms at the oscillator's fast limit). The PHY interrupt is shown on the LED chain and raises the host interrupt.
 
 Pin check
 ---------

@@ -130,11 +130,12 @@ These paths are register to register with at most one LUT, so they leave more th
 RGMII receive
 -------------
 
-Each PHY sends RXC with DDR data, the low nibble on the rising edge, and must have its internal RX delay
-turned on, so that RXC is centred in the data eye at the FPGA pins. The IDDRX1F cells are clocked by RXC
-through its PCLKT ball and a primary clock buffer, so the clock reaches them ``t_inj`` after the pin while
-the data would take only ``t_in``. Every RXD and RX_CTL input therefore passes through a DELAYG of 90 taps
-(``RX_DELAY_TAPS`` in the receiver), which moves the data by about the same amount as the clock.
+Each PHY sends RXC with DDR data, the low nibble on the rising edge, and runs with its internal RX delay off
+(a strap of the PHY), so that RXD and RX_CTL change on the RXC edges at the pins. The IDDRX1F cells are clocked
+by RXC through its PCLKT ball and a primary clock buffer, so the clock reaches them ``t_inj`` after the pin,
+while the data take only ``t_in``. This lag puts the capture edge inside the data eye without any delay in the
+PHY. Every RXD and RX_CTL input passes through a DELAYG of 18 taps (``RX_DELAY_TAPS`` in the receiver), which
+moves the capture edge to the centre of the eye.
 
 .. list-table:: Receive delay figures
    :header-rows: 1
@@ -142,64 +143,113 @@ the data would take only ``t_in``. Every RXD and RX_CTL input therefore passes t
    * - Figure
      - Value
      - Source
-   * - Data valid around each RXC edge at the pins, PHY RX delay on
-     - 1.0 ns before to 1.0 ns after
+   * - Data to RXC skew at the PHY pins, RX delay off (TskewT)
+     - -0.5 ns to +0.5 ns
+     - RGMII Version 2.0, section 3 (Timing Specifics)
+   * - Data setup and hold around RXC at the receiver, RX delay on (TsetupR, TholdR)
+     - 1.0 ns each, min
+     - RGMII Version 2.0, section 3
+   * - RXC duty cycle at 1000 Mb/s (Duty_G)
+     - 45% to 55%
+     - RGMII Version 2.0, section 3
+   * - Skew between RXC and a data line on the board
+     - 0.2 ns
      - assumed
+   * - Clock lag at the I/O cell (``t_inj - t_in``) at the fast and slow corner
+     - 2.0 ns, 2.5 ns
+     - assumed, from the common figures
    * - Delay per tap at the fast, typical and slow corner
      - 20 ps, 25 ps, 30 ps
      - assumed
-   * - Mismatch between the clock path and a data path at one corner
+   * - Mismatch between the clock path and a data path at one corner (``m``)
      - 0.2 ns
      - assumed
 
 The clock injection, the pad delay and the delay line share the die, the bank supply and the temperature, so
-they are taken at the same corner. The clock then lags the data by ``t_inj - t_in``, which is 2.0 ns at the
-fast corner and 2.5 ns at the slow corner. A delay of N taps puts the sampling point at 2.0 - 0.020 N after
-the pin edge at the fast corner and at 2.5 - 0.030 N at the slow corner. N = 90 (2.25 ns typical) centres
-the two on the pin edge.
+they are taken at the same corner. A delay of N taps puts the capture point at 2.0 - 0.020 N ns after the pin
+edge at the fast corner and at 2.5 - 0.030 N ns at the slow corner.
 
-.. list-table:: RGMII receive slack with 90 taps
+With the RX delay off, the data change within 0.5 ns plus 0.2 ns of board skew of each edge at the FPGA pins.
+The shortest half period is 45% of 8 ns, 3.6 ns, so the data are valid from 0.7 ns to 2.9 ns after each pin
+edge. The capture point must lie at least ``t_su + m`` (0.7 ns) inside both ends, between 1.4 ns and 2.2 ns,
+and N = 18 centres the two corners on 1.8 ns.
+
+With the RX delay on, RXC is centred in the eye at the pins and the data are valid from 1.0 ns before to 1.0 ns
+after each edge. The capture point must then lie within 0.3 ns of the pin edge, which needs N = 90 to take
+back the whole clock lag. The corner spread of the 90 taps (1.8 ns to 2.7 ns) then nearly fills the window.
+
+.. list-table:: RGMII receive slack
    :header-rows: 1
 
-   * - Corner
-     - Clock lag
-     - Data delay
-     - Sampling point after the pin edge
+   * - Arrangement
+     - Corner
+     - Capture point after the pin edge
      - Setup slack
      - Hold slack
-   * - fast
-     - 2.0 ns
-     - 1.80 ns
-     - +0.20 ns
-     - 1.0 + 0.2 - 0.5 - 0.2 = 0.5 ns
-     - 1.0 - 0.2 - 0.5 - 0.2 = 0.1 ns
-   * - slow
-     - 2.5 ns
-     - 2.70 ns
-     - -0.20 ns
-     - 1.0 - 0.2 - 0.5 - 0.2 = 0.1 ns
-     - 1.0 + 0.2 - 0.5 - 0.2 = 0.5 ns
+   * - RX delay off, 18 taps (used)
+     - fast
+     - 2.0 - 0.36 = 1.64 ns
+     - 1.64 - 0.7 - 0.7 = 0.24 ns
+     - 2.9 - 1.64 - 0.7 = 0.56 ns
+   * - RX delay off, 18 taps (used)
+     - slow
+     - 2.5 - 0.54 = 1.96 ns
+     - 1.96 - 0.7 - 0.7 = 0.56 ns
+     - 2.9 - 1.96 - 0.7 = 0.24 ns
+   * - RX delay on, 90 taps
+     - fast
+     - 2.0 - 1.80 = +0.20 ns
+     - 1.0 + 0.20 - 0.7 = 0.5 ns
+     - 1.0 - 0.20 - 0.7 = 0.1 ns
+   * - RX delay on, 90 taps
+     - slow
+     - 2.5 - 2.70 = -0.20 ns
+     - 1.0 - 0.20 - 0.7 = 0.1 ns
+     - 1.0 + 0.20 - 0.7 = 0.5 ns
 
-Without the delay the sampling point lay 1.0 ns to 3.5 ns after the pin edge and hold failed by up to 3.0
-ns. The budget is met with 0.1 ns on each side, and only because the clock and data paths track each other.
-If ``t_inj`` and ``t_in`` were taken at opposite corners, the sampling point would spread over 2.5 ns, which
-together with ``t_su`` and ``t_h`` is more than the 2.0 ns eye, and no fixed delay would close. The PHY mode
-with the RX delay off cannot be used, because its data change at the pin edge, where this design samples.
+The RX delay off gives the larger margin, 0.24 ns at the worst corner against 0.1 ns, and it is used. Both
+margins are under a few tenths of a nanosecond, and every figure in them except the RGMII limits is assumed.
+The margin of 0.24 ns depends most on the clock lag, and a lag 0.24 ns shorter than assumed would use up the
+setup slack at the fast corner. The zero-hold mode of the vendor cancels the clock injection with 59 taps,
+about 1.5 ns, which suggests that the assumed lag is pessimistic. With a lag of 1.5 ns the capture point needs
+N = 0 (1.5 ns, 0.1 ns of setup slack). You must measure the receive eye on the board before the tap count is
+final. If ``t_inj`` and ``t_in`` were taken at opposite corners, the capture point would spread over 2.5 ns,
+more than the window of either arrangement, and no fixed delay would close.
+
+nextpnr does not time the pad, the clock network or the delay line, and its report gives no delay for the
+global clock nets, so every figure of the capture window above is assumed. The only routed figures at these
+I/O cells are the nets from the IDDRX1F outputs to the first fabric registers, which nextpnr times within the
+receive clock domains.
+
+.. list-table:: Routed delays after the receive I/O cells (floorplan regions, 56 connections each)
+   :header-rows: 1
+
+   * - Path
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Budget
+   * - IDDRX1F outputs to the first fabric registers
+     - 0.60 ns to 2.54 ns
+     - 0.60 ns to 2.79 ns
+     - 0.60 ns to 2.79 ns
+     - 0.60 ns to 2.68 ns
+     - one RXC period, 8 ns
 
 nextpnr-ecp5 merges each DELAYG into the I/O logic of its pin, next to the IDDRX1F, and writes the tap
 count into the 7-bit ``DELAY.DEL_VALUE`` word that the Trellis database has for every I/O logic site of
 banks 0 and 1. The DELAYG input must come straight from a pin that is locked to a site. A numeric
 ``DEL_VALUE`` is used as given. For the named ``DEL_MODE`` values nextpnr writes its own tap counts (39
 for ``SCLK_CENTERED``, 50 for ``SCLK_ALIGNED``, 59 for ``SCLK_ZEROHOLD``), and the design does not use them.
-``flow/check_ioff.py`` fails unless every RXD and RX_CTL pin has its IDDRX1F and 90 taps in one I/O cell.
-Note that nextpnr does not time this path. The zero-hold mode of the vendor cancels the clock injection
-with 59 taps, about 1.5 ns, which suggests that the assumed ``t_inj`` is pessimistic. You must measure the
-receive eye on the board before the tap count is final.
+``flow/check_ioff.py`` fails unless every RXD and RX_CTL pin has its IDDRX1F and 18 taps in one I/O cell.
 
-The simulation has no clock network, so the IDDRX1F model samples at the pin edge. The DELAYG model in
-``sim/ecp5_models.sv`` therefore delays the data by 25 ps a tap less the clock lag that the simulation
-leaves out (``ECP5_IO_INJECTION_PS``, 2,250 ps), which keeps the capture edge where the hardware has it.
-It stops the run when the delay is shorter than that lag.
+The simulation has no clock network. The IDDRX1F model in ``sim/ecp5_models.sv`` therefore takes each sample
+2,250 ps (``ECP5_IO_INJECTION_PS``, the typical lag) after the SCLK edge at its pin, and the DELAYG model
+delays the data by 25 ps a tap. The PHY models of the top-level testbench run with the RX delay off, so the
+simulation captures at 1.8 ns after the pin edge, the typical point of the hardware. The IDDRX1F model stops
+the run when its input changes within 700 ps (``ECP5_IO_WINDOW_PS``, ``t_su + m``) of a sample, which catches
+a PHY left with its RX delay on or a tap count far from 18 (90 taps, for example).
 
 RGMII transmit
 --------------

@@ -20,9 +20,11 @@ Models
    * - ``rgmii_phy``
      - Sends ``rx<N>.txt``: the idle gap of each line first, then 7 bytes of 0x55, 0xD5 and the frame. RX_CTL
        carries RX_DV on the rising edge and RX_DV xor RX_ER on the falling edge, and RX_ER is set for the byte at
-       the line's error index. The PHY's internal RX delay is modelled, so RXC lags the data by 2 ns and its
-       edges are centred in the data eye. Each port has its own frequency offset and a slow triangular wander
-       that stay within +/-100 ppm (see below), and the measured mean period is printed every 100 us.
+       the line's error index. The top-level testbench runs it with the PHY's internal RX delay off
+       (``RX_DELAY_PS`` of 0), so the data change on the RXC edges, as the RGMII receive budget of the I/O
+       timing budgets requires. Its own self-test keeps the 2 ns delay of a PHY with the delay on. Each port
+       has its own frequency offset and a slow triangular wander that stay within +/-100 ppm (see below), and
+       the measured mean period is printed every 100 us.
        RXSTOP holds RXC low once the frame in progress has ended. Writes ``rx<N>.log``.
    * - ``rgmii_monitor``
      - Samples TXD and TX_CTL on both TXC edges, checks the preamble and SFD, flags unknown data and writes
@@ -53,8 +55,11 @@ The board traces and the SRAM figures below are assumed typical values, and they
    * - Figure
      - Value
      - Source
-   * - RXC delay inside the PHY (RGMII-ID)
-     - 2.0 ns
+   * - RXC delay inside the PHY, off in the top-level testbench
+     - 0 ns
+     - PHY strap
+   * - Clock injection that the IDDRX1F model adds before it samples (``ECP5_IO_INJECTION_PS``)
+     - 2.25 ns
      - assumed
    * - SRAM setup and hold at the pins
      - 1.4 ns, 0.4 ns

@@ -6,7 +6,7 @@ import re
 import sys
 
 # Receive delay in taps, the RX_DELAY_TAPS of the RGMII receiver
-RX_DELAY_TAPS = 90
+RX_DELAY_TAPS = 18
 
 # port name pattern, what its I/O cell must hold and which of its ports must be used
 DDR = {"MODE": "IDDRX1_ODDRX1"}

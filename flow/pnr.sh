@@ -8,9 +8,8 @@ netlist=build/synth/mastiff_top.json
 lpf=constraints/mastiff.lpf
 mkdir -p "$out"
 
-# Floorplan regions are applied only when FLOORPLAN names the script (flow/floorplan.py), because the
-# present netlist cannot be legalised inside them
-floorplan=${FLOORPLAN:-}
+# Apply the floorplan regions unless FLOORPLAN is set empty
+floorplan=${FLOORPLAN-flow/floorplan.py}
 preplace=${floorplan:+--pre-place $floorplan}
 
 # Keep the outputs of a run that misses timing, so that its reports can be read
@@ -29,7 +28,7 @@ echo "pnr: packing the bitstream"
 ecppack --compress "$out/mastiff.config" "$out/mastiff.bit"
 
 echo "pnr: drawing the placement"
-python3 flow/draw_placement.py "$out/routed.json" "$out/placement.png"
+python3 flow/draw_placement.py "$out/routed.json" "$out/placement.png" ${floorplan:+--regions $floorplan}
 
 python3 flow/check_ioff.py "$out/routed.json" || status=1
 python3 flow/check_timing.py "$out/report.json" || status=1

@@ -100,6 +100,16 @@ endmodule
 
 `endif
 
+// The simulation has no clock network, so the IDDRX1F model takes each sample this long after the
+// SCLK edge at its pin, where the hardware clock reaches the cell (assumed t_inj - t_in). It stops
+// the run when D changes closer to a sample than the setup or hold time plus the path mismatch.
+`ifndef ECP5_IO_INJECTION_PS
+`define ECP5_IO_INJECTION_PS 2250
+`endif
+`ifndef ECP5_IO_WINDOW_PS
+`define ECP5_IO_WINDOW_PS 700
+`endif
+
 // Q0 is the sample taken on a rising SCLK edge and Q1 the sample taken on the falling edge that
 // follows it. Both appear together on the next rising edge.
 module IDDRX1F #(
@@ -111,6 +121,9 @@ module IDDRX1F #(
   output reg  Q0,
   output reg  Q1
 );
+  timeunit 1ps;
+  timeprecision 1ps;
+
   reg rise_sample = 1'b0;
   reg fall_sample = 1'b0;
 
@@ -121,28 +134,45 @@ module IDDRX1F #(
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
-      rise_sample <= 1'b0;
       Q0 <= 1'b0;
       Q1 <= 1'b0;
     end else begin
-      rise_sample <= D;
       Q0 <= rise_sample;
       Q1 <= fall_sample;
     end
 
-  always @(negedge SCLK or posedge RST)
-    if (RST) fall_sample <= 1'b0;
-    else     fall_sample <= D;
+  // Sample after the clock injection. The delayed copy of SCLK keeps every edge, because the
+  // injection is shorter than half a period.
+  wire sclk_late;
+  assign #(`ECP5_IO_INJECTION_PS) sclk_late = SCLK;
+
+  time last_change = 0;
+  time last_sample = 0;
+
+  always @(posedge sclk_late) begin
+    if ($time - last_change < `ECP5_IO_WINDOW_PS)
+      $fatal(1, "IDDRX1F %m: D changed %0d ps before the sample", $time - last_change);
+    last_sample = $time;
+    rise_sample <= RST ? 1'b0 : D;
+  end
+
+  always @(negedge sclk_late) begin
+    if ($time - last_change < `ECP5_IO_WINDOW_PS)
+      $fatal(1, "IDDRX1F %m: D changed %0d ps before the sample", $time - last_change);
+    last_sample = $time;
+    fall_sample <= RST ? 1'b0 : D;
+  end
+
+  // check hold
+  always @(D) begin
+    if (last_sample != 0 && $time - last_sample < `ECP5_IO_WINDOW_PS)
+      $fatal(1, "IDDRX1F %m: D changed %0d ps after the sample", $time - last_sample);
+    last_change = $time;
+  end
 endmodule
 
 // Fixed input delay in taps of 25 ps (assumed). The named modes take the tap counts that
-// nextpnr-ecp5 writes for them. The simulation has no clock network, so the IDDRX1F model samples
-// at the pin edge. The model therefore takes off the clock injection that the hardware adds on the
-// clock side (assumed t_inj - t_in, 2,250 ps), which leaves the capture point where the hardware
-// has it, and it stops the run if the delay is shorter than that injection.
-`ifndef ECP5_IO_INJECTION_PS
-`define ECP5_IO_INJECTION_PS 2250
-`endif
+// nextpnr-ecp5 writes for them.
 
 (* blackbox *)
 module DELAYG #(
@@ -170,13 +200,10 @@ module DELAYG #(
   initial begin
     if (taps() < 0 || taps() > 127)
       $fatal(1, "DELAYG %m: unsupported DEL_MODE %s or DEL_VALUE %0d", DEL_MODE, DEL_VALUE);
-    if (taps() * 25 < `ECP5_IO_INJECTION_PS)
-      $fatal(1, "DELAYG %m: %0d ps is shorter than the clock injection of %0d ps", taps() * 25,
-             `ECP5_IO_INJECTION_PS);
   end
 
   /* verilator lint_off ZERODLY */
-  assign #(taps() * 25 > `ECP5_IO_INJECTION_PS ? taps() * 25 - `ECP5_IO_INJECTION_PS : 0) Z = A;
+  assign #(taps() * 25) Z = A;
   /* verilator lint_on ZERODLY */
 endmodule
 

@@ -17,10 +17,11 @@ module rgmii_rx
   output logic [10:0] end_length
 );
 
-  // Delay every data input by 90 taps (2.25 ns) in its I/O cell. The PHY centres RXC in the data
-  // eye at the pins, but RXC reaches the IDDRX1F through the primary clock network about that much
-  // later than the data, so without the delay it would sample after the eye has closed.
-  localparam int RX_DELAY_TAPS = 90;
+  // Delay every data input by 18 taps (0.45 ns) in its I/O cell. The PHY runs with its internal RX
+  // delay off, so the data change at the RXC edges on the pins. RXC reaches the IDDRX1F through the
+  // primary clock network about 2.25 ns after the data, and the taps pull that lag back to the centre
+  // of the eye.
+  localparam int RX_DELAY_TAPS = 18;
 
   logic [3:0] rxd_delayed;
   logic       rx_ctl_delayed;

@@ -72,7 +72,9 @@ module rgmii_phy #(
     rxd    = nibble;
     rx_ctl = ctl;
     edge_ps = launch_ps + RX_DELAY_PS;
-    #(edge_ps - $time);
+    // Skip the wait with the RX delay off. A zero delay here let the testbench read the frame start
+    // time before it was written (Verilator).
+    if (edge_ps > $time) #(edge_ps - $time);
     rxc = level;
     if (level) last_rise = $time;
     ppm_now = offset_ppm($time);

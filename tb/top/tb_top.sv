@@ -76,25 +76,25 @@ module tb_top;
   longint       start_time [0:3];
   logic [3:0]   rx_done;
 
-  rgmii_phy #(.PORT(0), .OFFSET_PPM(85), .WANDER_PPM(15), .WANDER_PERIOD_US(150)) phy0 (
+  rgmii_phy #(.PORT(0), .OFFSET_PPM(85), .WANDER_PPM(15), .WANDER_PERIOD_US(150), .RX_DELAY_PS(0)) phy0 (
     .rxc(rgmii_rxc[0]), .rxd(rgmii_rxd[3:0]), .rx_ctl(rgmii_rx_ctl[0]),
     .stop_toggle(rxstop_toggle[0]), .stop_us(rxstop_us), .frames_started(frames_started[0]),
     .start_toggle(start_toggle[0]), .start_index(start_index[0]), .start_time(start_time[0]), .done(rx_done[0])
   );
 
-  rgmii_phy #(.PORT(1), .OFFSET_PPM(-60), .WANDER_PPM(30), .WANDER_PERIOD_US(90)) phy1 (
+  rgmii_phy #(.PORT(1), .OFFSET_PPM(-60), .WANDER_PPM(30), .WANDER_PERIOD_US(90), .RX_DELAY_PS(0)) phy1 (
     .rxc(rgmii_rxc[1]), .rxd(rgmii_rxd[7:4]), .rx_ctl(rgmii_rx_ctl[1]),
     .stop_toggle(rxstop_toggle[1]), .stop_us(rxstop_us), .frames_started(frames_started[1]),
     .start_toggle(start_toggle[1]), .start_index(start_index[1]), .start_time(start_time[1]), .done(rx_done[1])
   );
 
-  rgmii_phy #(.PORT(2), .OFFSET_PPM(20), .WANDER_PPM(40), .WANDER_PERIOD_US(200)) phy2 (
+  rgmii_phy #(.PORT(2), .OFFSET_PPM(20), .WANDER_PPM(40), .WANDER_PERIOD_US(200), .RX_DELAY_PS(0)) phy2 (
     .rxc(rgmii_rxc[2]), .rxd(rgmii_rxd[11:8]), .rx_ctl(rgmii_rx_ctl[2]),
     .stop_toggle(rxstop_toggle[2]), .stop_us(rxstop_us), .frames_started(frames_started[2]),
     .start_toggle(start_toggle[2]), .start_index(start_index[2]), .start_time(start_time[2]), .done(rx_done[2])
   );
 
-  rgmii_phy #(.PORT(3), .OFFSET_PPM(-90), .WANDER_PPM(10), .WANDER_PERIOD_US(120)) phy3 (
+  rgmii_phy #(.PORT(3), .OFFSET_PPM(-90), .WANDER_PPM(10), .WANDER_PERIOD_US(120), .RX_DELAY_PS(0)) phy3 (
     .rxc(rgmii_rxc[3]), .rxd(rgmii_rxd[15:12]), .rx_ctl(rgmii_rx_ctl[3]),
     .stop_toggle(rxstop_toggle[3]), .stop_us(rxstop_us), .frames_started(frames_started[3]),
     .start_toggle(start_toggle[3]), .start_index(start_index[3]), .start_time(start_time[3]), .done(rx_done[3])

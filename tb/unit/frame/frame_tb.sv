@@ -383,30 +383,27 @@ module frame_tb;
     end
   endtask
 
-  // Drive each nibble a quarter period before the edge that samples it, as a PHY with its
-  // receive delay enabled does.
+  // Drive each nibble on the edge that samples it, as a PHY with its receive delay off does
   always @(posedge up_rx_clk) begin
     logic [9:0] current;
     current = up_symbol;
     next_symbol(0, up_symbol);
-    #(up_half / 2.0);
+    up_rxd    = current[3:0];
+    up_rx_ctl = current[9];
+    #(up_half);
     up_rxd    = current[7:4];
     up_rx_ctl = current[9] ^ current[8];
-    #(up_half);
-    up_rxd    = up_symbol[3:0];
-    up_rx_ctl = up_symbol[9];
   end
 
   always @(posedge prot_rx_clk) begin
     logic [9:0] current;
     current = prot_symbol;
     next_symbol(1, prot_symbol);
-    #(prot_half / 2.0);
+    prot_rxd    = current[3:0];
+    prot_rx_ctl = current[9];
+    #(prot_half);
     prot_rxd    = current[7:4];
     prot_rx_ctl = current[9] ^ current[8];
-    #(prot_half);
-    prot_rxd    = prot_symbol[3:0];
-    prot_rx_ctl = prot_symbol[9];
   end
 
   always @(up_reset_request) begin
