@@ -109,6 +109,8 @@ pnr: synth
 seeds: synth
 	printf '%s\n' $(SEEDS) | xargs -P $(SEED_JOBS) -I{} sh -c 'flow/pnr.sh $(BUILD)/pnr/seed{} {} || echo "seeds: seed {} failed"'
 	python3 flow/check_timing.py --summary $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
+	@for s in $(SEEDS); do echo "seeds: hold, seed $$s: $$(tail -n 1 $(BUILD)/pnr/seed$$s/hold.txt 2>/dev/null || echo missing)"; done
+	@for s in $(SEEDS); do grep -q "^hold: [0-9]* passed, 0 failed" $(BUILD)/pnr/seed$$s/hold.txt || { echo "seeds: hold FAILED or missing on seed $$s"; exit 1; }; done
 
 model:
 	$(MAKE) -C murphi

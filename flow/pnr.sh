@@ -32,5 +32,7 @@ python3 flow/draw_placement.py "$out/routed.json" "$out/placement.png" ${floorpl
 
 python3 flow/check_ioff.py "$out/routed.json" || status=1
 python3 flow/check_timing.py "$out/report.json" || status=1
+python3 flow/check_hold.py "$out" > "$out/hold.txt" || status=1
+tail -n 12 "$out/hold.txt"
 python3 flow/check_crossings.py "$out" || status=1
 exit $status
