@@ -108,6 +108,15 @@ for 15 oscillator cycles after configuration.
      - power-on reset, and CS_N high for the bit counter and command state
      - the first 15 oscillator cycles, and every time CS_N is high
 
+Every reset synchronizer (``reset_sync``) and level synchronizer (``sync_bit``) carries a keep attribute, so
+synthesis never merges two of them that share a clock and an input. Merged, one synchronizer served the read
+sides of a hold buffer and of its frame-end queue, or the decision FIFOs of both pairs, and its output crossed
+the die in front of several levels of logic. The read-side synchronizer of a hold buffer drives only reset pins
+and one flip-flop, which registers the flush for the forwarder. The flush therefore asserts and releases one
+``tx_clk`` cycle after the read reset. This is harmless because the buffer offers no entry and no complete head
+frame while its read side is in reset. The read sides of a hold buffer and of its frame-end queue can also
+release one cycle apart, for the same reason.
+
 The SRAM controllers do not take the core reset as a reset. They use the synchronized ``core_rst_n`` only to
 refuse new requests and to cancel read returns, and their pipelines, I/O data registers and output-enable
 registers have no reset. A write that was accepted before the reset therefore reaches the SRAM with its own
@@ -234,8 +243,7 @@ I/O register input back through LUTs, carry chains and distributed RAM read port
 and PLL lock outputs that drive it. An input reached from a clock other than its own is a crossing. The inputs
 are grouped by clock pair and destination register. A group fails when no row has its clocks, its destination
 and every one of its sources. A row fails when it matches no input, when one of its inputs breaks the structure
-of its kind, or when its routed delay is over its bound. One input can serve two rows, because synthesis merges
-identical synchronizers, such as the reset synchronizers of a hold buffer and of its frame-end queue.
+of its kind, or when its routed delay is over its bound. One input can serve two rows when both rows name it.
 
 The routed delay of an input is the arrival time that nextpnr gives for it in the detailed net timing of
 ``report.json``. It is the clock-to-output delay plus logic and routing. The report gives one arrival per input

@@ -123,8 +123,10 @@ gap between transmitted frames is 12 bytes, and 8 bytes at the least while a bac
    * - hold buffer full
      - absent
      - overruns
-   * - receive reset of the port while the frame is being sent
-     - ends with TX_ER asserted, so the next hop drops it
+   * - receive reset of the port, or its RXC stopping, while the frame is being sent
+     - ends with at most 4 bytes of TX_ER, the last of them its last byte, so the next hop drops it. TX_EN
+       falls within 15 byte times of a receive reset. After an RXC stop the bytes received before the stop are
+       sent first. The rest of the frame is discarded if RXC resumes.
      - tx frames
    * - bypass
      - sent, FCS regenerated as above

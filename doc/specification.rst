@@ -267,6 +267,45 @@ dropped and counted as an overrun only if the hold buffer still fills. Shortenin
 bytes per frame, which is 47,600 ppm at 84-byte frame slots and 2,600 ppm at 1,538-byte slots, so the gap
 alone absorbs the clock difference at every frame size.
 
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+During cut-through the hold buffer gains one entry per byte time, and a frame starts only with at least 8
+entries ahead, so the forwarder never runs out of entries while the receive side runs. A byte time in which it
+finds no entry is sent as an error byte, with TX_EN and TX_ER asserted. On the fourth error byte of a frame the
+forwarder ends the frame with that byte, counts it as sent and discards whatever of the frame arrives later.
+A stopped RXC therefore ends the frame being sent at most 4 byte times after the bytes received before the
+stop run out. The frame does not wait for the supervisor, which needs about 7 us (64 oscillator cycles plus
+one beacon half period of 64 RXC cycles) to see the stopped clock and reset the port.
+
+A receive reset flushes the hold buffer and ends the frame being sent with an error byte. TX_EN is low at the
+partner port's pins within 15 byte times (120 ns) of the reset, derived as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Byte times
+   * - reset asserted to the first tx_clk edge, which registers the flush
+     - at most 1
+   * - error byte at the second edge, forwarder output low at the third
+     - 2
+   * - transmitter preamble delay (8 stages) and output register
+     - 9
+   * - DDR output cell
+     - 1
+   * - TXC, the 90 degree copy of tx_clk, samples TX_CTL
+     - 0.25
+   * - total, plus the pad delay
+     - 13.25
+   * - frame already in its FCS, which is sent whole
+     - 1 more, 14.25
+
+The hold buffer offers no entry from the first edge on, so that edge may add one more error byte to the frame.
+
+Every transmitted frame thus carries at most 4 error bytes, and the last byte of an abandoned frame is an
+error byte.
+
 Lookup
 ------
 
@@ -769,9 +808,10 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
    * - rx_clk of one port
      - RXC stopped, or RESET bits 7:4
      - The port's MAC, parser and the write sides of its descriptor FIFO and hold buffer (or return FIFO) are
-       reset, and both FIFOs are flushed from both sides. The frame in progress is lost. The frame number
-       keeps counting. Decisions already in flight for frames of the flushed buffer are discarded as older
-       than the head frame. The other three ports are not disturbed.
+       reset, and both FIFOs are flushed from both sides. The frame in progress is lost, and if it is being
+       sent it ends with TX_ER (see `Abandoned frames`_). The frame number keeps counting. Decisions already
+       in flight for frames of the flushed buffer are discarded as older than the head frame. The other three
+       ports are not disturbed.
      - The MAC waits for RX_CTL low before it accepts a preamble, so a frame that started during the reset
        is ignored, and the next whole frame gets the next frame number.
    * - tx_clk

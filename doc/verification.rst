@@ -321,7 +321,7 @@ These runs were made on the design as integrated on this branch, with Verilator 
      - pass
      - 1.66 / 1.63
      - 15,424 passed
-     - 2 frames aborted with TX_ER at the resets
+     - 2 frames aborted with TX_ER at the resets, 25 and 63 bytes long with the preamble
    * - ``reset_qspi``
      - pass
      - 1.57 / 1.54
@@ -331,7 +331,7 @@ These runs were made on the design as integrated on this branch, with Verilator 
      - pass
      - 1.55 / 1.53
      - 15,643 passed
-     - 2 frames aborted with TX_ER, 750 and 925 bytes long
+     - 2 frames aborted with TX_ER, 68 bytes long each with the preamble
    * - ``length_mismatch``
      - pass
      - 1.70 / 1.68
@@ -398,9 +398,6 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- When RXC stops or a receive domain is reset while its frame is being sent, the forwarder keeps TX_EN high with
-  TX_ER for up to 925 byte times, although the frames are 64 bytes long. The frame is aborted correctly, but the
-  port is blocked for about 7 us.
 - The PHY models ignore ``phy_rst_n``.
 - The ``full`` case has not been run. Its traffic lasts about 112 ms, which takes about two hours in Verilator.
 - Every PLL failure in the cases only drops LOCK. No case stops a PLL clock (``sim_stop`` of the PLL model).

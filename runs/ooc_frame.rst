@@ -155,3 +155,49 @@ What was not checked
   crossing for the full design's crossing check.
 - No overrun is reachable in the unit testbench with the time-out in place, so the overrun
   paths are reached there only with the time-out held off by a ``force``.
+
+Separate reset synchronizers
+----------------------------
+
+Synthesis merged each hold buffer's reset synchronizers with those of its frame-end queue, and the decision
+FIFO synchronizers and the bypass synchronizer of both pairs with each other. In the full design the merged
+read-side flip-flop sat away from part of its loads, and on seed 2 of the release candidate its output crossed
+the die in front of eight LUT levels (``tx_clk`` at 117.2 MHz). Every ``reset_sync`` and ``sync_bit`` now
+carries a keep attribute, and the flush into the forwarder is a register fed by the read-side synchronizer. In
+the same change the forwarder abandons a frame on its fourth byte time without an entry.
+
+These runs use ``flow/ooc.sh`` itself, with ``flow/ooc_io_cells.sv`` named first. That file defines fabric
+stand-ins for ``DELAYG`` (a wire), ``IDDRX1F`` (a rising and a falling flip-flop and an output register) and
+``ODDRX1F`` (two rising flip-flops and an XOR), in place of the ``chtype`` stand-ins above::
+
+    SEED=1 flow/ooc.sh pair_datapath 166.7 flow/ooc_io_cells.sv rtl/pkg/mastiff_pkg.sv rtl/mac/mac_pkg.sv \
+        rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/async_fifo.sv rtl/mac/rgmii_rx.sv \
+        rtl/mac/rgmii_tx.sv rtl/mac/ipv4_parser.sv rtl/mac/counter_bank.sv rtl/fwd/hold_buffer.sv \
+        rtl/fwd/forwarder.sv rtl/fwd/pair_datapath.sv
+
+The first two columns are the RTL before the change, run the same way.
+
+=====================  ============  ============  ============  ============
+Figure                 Before, 1     Before, 2     After, 1      After, 2
+=====================  ============  ============  ============  ============
+``up_rx_clk``          184.33        189.25        178.64        177.68
+``prot_rx_clk``        186.43        184.64        184.98        184.43
+``tx_clk``             179.60        182.48        183.65        184.50
+``core_clk``           239.69        236.13        281.93        257.47
+LUTs                   3,999                       4,012
+Flip-flops             2,928                       2,942
+=====================  ============  ============  ============  ============
+
+Figures are in MHz against a target of 166.7 MHz, which every clock meets on both seeds. The change adds 13
+LUTs and 14 flip-flops. Of these, 2 are the flush registers, 8 the frame-end queue synchronizers that are no
+longer merged and 4 the stall counts of the two forwarders. One pair alone cannot show the merge across pairs,
+so the full design was placed and routed as well (see the place and route record of the separate reset
+synchronizers). An intermediate version with a third synchronizer for the flush gave 182.45 and 190.77 MHz on
+``up_rx_clk``, 201.94 and 194.33 on ``prot_rx_clk`` and 189.79 and 186.57 on ``tx_clk``.
+
+Lines from the seed 1 log after the change::
+
+    Info: Max frequency for clock 'prot_rx_clk': 184.98 MHz (PASS at 166.70 MHz)
+    Info: Max frequency for clock   'up_rx_clk': 178.64 MHz (PASS at 166.70 MHz)
+    Info: Max frequency for clock    'core_clk': 281.93 MHz (PASS at 166.70 MHz)
+    Info: Max frequency for clock      'tx_clk': 183.65 MHz (PASS at 166.70 MHz)

@@ -8,6 +8,9 @@ module reset_sync (
 
   logic [1:0] stages;
 
+  // Keep every instance. Synthesis would otherwise merge synchronizers that share a clock and a
+  // reset, and the merged one serves loads that may sit across the die.
+  (* keep *)
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) stages <= 2'b00;
     else         stages <= {stages[0], 1'b1};

@@ -13,6 +13,8 @@ module sync_bit #(
   (* async_reg = "true" *) logic [STAGES-1:0] stages = '0;
   /* verilator lint_on PROCASSINIT */
 
+  // kept apart from identical chains, as in the reset synchronizer
+  (* keep *)
   always_ff @(posedge clk) stages <= {stages[STAGES-2:0], d};
 
   assign q = stages[STAGES-1];

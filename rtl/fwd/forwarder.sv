@@ -56,6 +56,11 @@ module forwarder
   localparam logic [4:0] SHORT_IDLE   = 5'd10;
   localparam logic [4:0] NOMINAL_IDLE = 5'd14;
 
+  // A frame being sent is abandoned on its fourth byte time without an entry. Entries arrive
+  // one a cycle during cut-through, so a stall means that the receive side has stopped, and
+  // the supervisor takes about 7 us to see a stopped RXC.
+  localparam logic [1:0] LAST_STALL = 2'd3;
+
   typedef enum logic [2:0] {HEAD, COMPARE, DECIDE, WAIT_START, SEND, DISCARD} state_t;
 
   state_t                state;
@@ -65,6 +70,7 @@ module forwarder
   logic                  cut_armed, at_limit;
   logic                  sampling;
   logic                  underrun;
+  logic [1:0]            stalls;
 
   logic [7:0]  delay [4];
   logic [2:0]  delay_count;
@@ -175,6 +181,7 @@ module forwarder
       at_limit         <= 1'b0;
       sampling         <= 1'b0;
       underrun         <= 1'b0;
+      stalls           <= '0;
       delay_count      <= '0;
       crc              <= CRC_INIT;
       tail             <= '0;
@@ -235,6 +242,7 @@ module forwarder
           delay_count <= '0;
           crc         <= CRC_INIT;
           underrun    <= 1'b0;
+          stalls      <= '0;
           hold_valid  <= 1'b0;
           hold_index  <= '0;
           // In bypass the head's own decision and older ones are still taken and ignored, so
@@ -283,10 +291,19 @@ module forwarder
             out_data   <= '0;
             count_sent <= 1'b1;
             state      <= HEAD;
+          end else if (!entry_valid && stalls == LAST_STALL) begin
+            // abandon the frame and discard the rest of it, if it ever comes
+            out_en     <= 1'b1;
+            out_er     <= 1'b1;
+            out_data   <= '0;
+            count_sent <= 1'b1;
+            sampling   <= 1'b0;
+            state      <= DISCARD;
           end else if (!entry_valid) begin
             out_en   <= delay_count == 3'd4;
             out_er   <= 1'b1;
             underrun <= 1'b1;
+            stalls   <= stalls + 1'b1;
           end else if (is_end || cut_now) begin
             out_en     <= 1'b1;
             out_data   <= fcs[7:0];

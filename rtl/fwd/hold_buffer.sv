@@ -37,12 +37,26 @@ module hold_buffer
 
   logic [17:0] storage [DEPTH];
 
-  logic wrst_n, rrst_n;
+  logic wrst_n;
+  // the read reset also feeds the flush register as data
+  /* verilator lint_off SYNCASYNCNET */
+  logic rrst_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   reset_sync write_reset (.clk(wclk), .arst_n(arst_n), .rst_n(wrst_n));
   reset_sync read_reset  (.clk(rclk), .arst_n(arst_n), .rst_n(rrst_n));
 
-  assign read_flush = !rrst_n;
+  // Register the flush to the forwarder, so the synchronizer drives only reset pins and this
+  // flip-flop, which is placed among the forwarder's loads. The flush asserts and releases a
+  // cycle after the read reset. That is harmless because the buffer offers no entry and no
+  // complete head while its read side is in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic flush = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rclk) flush <= !rrst_n;
+
+  assign read_flush = flush;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);

@@ -29,6 +29,14 @@ module frame_tb;
   // window checked here is measured from the first byte on the wire and allows the MAC's delay.
   localparam real TIMEOUT_EARLIEST = 6.0e6;
   localparam real TIMEOUT_LATEST   = 6.4e6;
+
+  // A frame carries at most 4 bytes with TX_ER. A receive reset ends the frame being sent within
+  // 15 byte times, counted from the reset to the first TXC rising edge with TX_EN low.
+  localparam int  TX_ER_LIMIT     = 4;
+  localparam real RESET_END_LIMIT = 15.0;
+
+  // The supervisor resets a receive domain about 7 us after its RXC stops.
+  localparam longint STOP_DETECT_PS = 7_000_000;
   localparam int MEM_BYTES  = 1 << 22;
 
   // results
@@ -66,8 +74,11 @@ module frame_tb;
 
   logic up_rx_clk = 1'b0, prot_rx_clk = 1'b0, tx_clk = 1'b0, core_clk = 1'b0;
 
-  always #(up_half)   up_rx_clk   = ~up_rx_clk;
-  always #(prot_half) prot_rx_clk = ~prot_rx_clk;
+  bit up_stopped = 1'b0, prot_stopped = 1'b0;
+
+  // a stopped receive clock is held low
+  always #(up_half)   up_rx_clk   = up_stopped ? 1'b0 : ~up_rx_clk;
+  always #(prot_half) prot_rx_clk = prot_stopped ? 1'b0 : ~prot_rx_clk;
   always #(tx_half)   tx_clk      = ~tx_clk;
   always #(core_half) core_clk    = ~core_clk;
 
@@ -337,6 +348,7 @@ module frame_tb;
   int driver_idle [2] = '{0, 0};
   logic [9:0] up_symbol = '0, prot_symbol = '0;
   event up_reset_request, prot_reset_request, core_reset_request, tx_reset_request;
+  event up_stop_request, up_pause_request, prot_stop_request;
 
   task automatic next_symbol(input int port, output logic [9:0] symbol);
     int job;
@@ -369,6 +381,9 @@ module frame_tb;
           1: -> prot_reset_request;
           2: -> core_reset_request;
           3: -> tx_reset_request;
+          5: -> up_stop_request;
+          6: -> up_pause_request;
+          7: -> prot_stop_request;
           default: begin
             bypass = !bypass;
             $display("[%0t] bypass %s mid-traffic", $time, bypass ? "on" : "off");
@@ -420,6 +435,37 @@ module frame_tb;
     $display("[%0t] protected receive reset, mid-frame", $time);
     prot_rx_arst_n = 1'b0;
     #1_000_000;
+    prot_rx_arst_n = 1'b1;
+  end
+
+  // Stop RXC for 10 us with a receive reset from 7 us on, as the supervisor does, or pause it
+  // for 2 us, too short for the supervisor to notice.
+  always @(up_stop_request) begin
+    $display("[%0t] upstream RXC stopped for 10 us, mid-frame", $time);
+    up_stopped = 1'b1;
+    #(STOP_DETECT_PS);
+    up_rx_arst_n = 1'b0;
+    #3_000_000;
+    up_stopped = 1'b0;
+    #2_000_000;
+    up_rx_arst_n = 1'b1;
+  end
+
+  always @(up_pause_request) begin
+    $display("[%0t] upstream RXC paused for 2 us, mid-frame", $time);
+    up_stopped = 1'b1;
+    #2_000_000;
+    up_stopped = 1'b0;
+  end
+
+  always @(prot_stop_request) begin
+    $display("[%0t] protected RXC stopped for 10 us, mid-frame", $time);
+    prot_stopped = 1'b1;
+    #(STOP_DETECT_PS);
+    prot_rx_arst_n = 1'b0;
+    #3_000_000;
+    prot_stopped = 1'b0;
+    #2_000_000;
     prot_rx_arst_n = 1'b1;
   end
 
@@ -602,13 +648,18 @@ module frame_tb;
 `endif
 
   logic [4:0] pins_low [2], pins_high [2];
+  realtime    pins_low_time;
   event pins_sampled;
 
   always @(posedge tx_clk) begin
     #(tx_half / 2.0 + PIN_DELAY);
     pins_low[0] = {prot_tx_ctl, prot_txd};
     pins_low[1] = {up_tx_ctl, up_txd};
+    pins_low_time = $realtime;
   end
+
+  int aborted [2] = '{0, 0};
+  bit sending [2] = '{1'b0, 1'b0};
 
   always @(negedge tx_clk) begin
     #(tx_half / 2.0 + PIN_DELAY);
@@ -620,7 +671,7 @@ module frame_tb;
   task automatic run_monitor(input bit is_up);
     logic [3:0] low, high;
     logic       control_low, control_high;
-    int         length, preamble, gap;
+    int         length, preamble, gap, error_bytes;
     bit         in_frame, error_seen, started;
     in_frame = 1'b0;
     started  = 1'b0;
@@ -646,8 +697,13 @@ module frame_tb;
           length = 0;
           preamble = 0;
           error_seen = 1'b0;
+          error_bytes = 0;
+          sending[is_up] = 1'b1;
         end
-        if (control_low ^ control_high) error_seen = 1'b1;
+        if (control_low ^ control_high) begin
+          error_seen = 1'b1;
+          error_bytes++;
+        end
         if (preamble < 8) begin
           if ({high, low} != (preamble == 7 ? 8'hD5 : 8'h55) && !error_seen) begin
             check(1'b0, $sformatf("bad preamble byte %h", {high, low}));
@@ -660,9 +716,17 @@ module frame_tb;
       end else begin
         if (in_frame) begin
           in_frame = 1'b0;
+          sending[is_up] = 1'b0;
           gap = 0;
           if (is_up) up_sent++;
           else       prot_sent++;
+          if (error_seen) begin
+            aborted[is_up]++;
+            $display("[%0t] %s port frame of %0d bytes ended with %0d bytes of TX_ER", $time,
+                     is_up ? "upstream" : "protected", length, error_bytes);
+          end
+          check(error_bytes <= TX_ER_LIMIT, $sformatf("%s port frame of %0d bytes carried %0d bytes of TX_ER",
+                                                      is_up ? "upstream" : "protected", length, error_bytes));
           compare_frame(is_up, length, error_seen);
         end
         gap++;
@@ -672,6 +736,26 @@ module frame_tb;
 
   initial run_monitor(1'b0);
   initial run_monitor(1'b1);
+
+  // time from a receive reset to the end of the frame that its buffer was sending
+  int reset_ends_timed = 0;
+
+  task automatic time_reset_end(input bit is_up);
+    realtime start;
+    real     byte_times;
+    start = $realtime;
+    if (!sending[is_up]) return;
+    do @(pins_sampled); while (pins_low[is_up][4]);
+    byte_times = (pins_low_time - start) / (2.0 * tx_half);
+    reset_ends_timed++;
+    $display("[%0t] %s port frame ended %0.2f byte times after the receive reset", $time,
+             is_up ? "upstream" : "protected", byte_times);
+    check(byte_times <= RESET_END_LIMIT, $sformatf("%s port frame ended %0.2f byte times after the receive reset",
+                                                   is_up ? "upstream" : "protected", byte_times));
+  endtask
+
+  always @(negedge up_rx_arst_n) if ($time > 0) time_reset_end(1'b0);
+  always @(negedge prot_rx_arst_n) if ($time > 0) time_reset_end(1'b1);
 
   // record when frames are dropped as lost decisions
   realtime lost_times[$];
@@ -1098,6 +1182,61 @@ module frame_tb;
     wait_quiet(20);
     latency_bound = 1'b0;
     phase_done(10);
+
+    $display("[%0t] phase 11: receive clocks stop mid-frame", $time);
+    begin
+      int aborts_before [2];
+      int timed_before;
+      aborts_before[0] = aborted[0];
+      aborts_before[1] = aborted[1];
+      timed_before = reset_ends_timed;
+
+      // upstream RXC stops while its frame is cut through, then the supervisor resets the port
+      id = random_ipv4_frame(1518, PLAN_FORWARD);
+      frame_reset_at[id] = 700;
+      frame_reset_of[id] = 5;
+      add_up_frame(id, MAY_RX);
+      up_jobs.push_back(-400);
+      for (int i = 0; i < 30; i++) add_prot_frame(random_ipv4_frame(random_range(64, 400), PLAN_FORWARD), MUST);
+      phase_mixed(10);
+      wait_quiet(20);
+
+      // the same at the last byte, so only the end of the frame is missing
+      id = random_ipv4_frame(300, PLAN_FORWARD);
+      frame_reset_at[id] = 299;
+      frame_reset_of[id] = 5;
+      frame_delay[id] = -200;
+      add_up_frame(id, MAY_RX);
+      up_jobs.push_back(-400);
+      phase_mixed(10);
+      wait_quiet(20);
+
+      // a 2 us pause, which the supervisor does not see, so the frame ends normally on receive
+      id = random_ipv4_frame(1518, PLAN_FORWARD);
+      frame_reset_at[id] = 500;
+      frame_reset_of[id] = 6;
+      add_up_frame(id, MAY_FLUSH);
+      phase_mixed(10);
+      wait_quiet(20);
+
+      // protected RXC stops during a return frame
+      id = random_ipv4_frame(1518, PLAN_FORWARD);
+      frame_reset_at[id] = 900;
+      frame_reset_of[id] = 7;
+      add_prot_frame(id, MAY_RX);
+      prot_jobs.push_back(-400);
+      for (int i = 0; i < 20; i++) add_up_frame(random_ipv4_frame(random_range(64, 400), PLAN_FORWARD), MUST);
+      phase_mixed(10);
+      wait_quiet(20);
+
+      check(aborted[0] - aborts_before[0] == 3, $sformatf("%0d protected port frames aborted by RXC stops, expected 3",
+                                                        aborted[0] - aborts_before[0]));
+      check(aborted[1] - aborts_before[1] == 1, $sformatf("%0d upstream port frames aborted by RXC stops, expected 1",
+                                                        aborted[1] - aborts_before[1]));
+      check(reset_ends_timed >= 2, $sformatf("%0d receive resets met a frame being sent, expected 2 or more",
+                                             reset_ends_timed));
+    end
+    phase_done(11);
 
     check_drained();
     check_counters();
