@@ -438,19 +438,19 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
      -
    * - ``reset_rx``
      - pass
-     - 1.67 / 1.65
-     - 15,427 passed
-     - 2 frames aborted at the resets with 1 TX_ER byte each, TX_EN low 93 ns after the reset
+     - 1.66 / 1.63
+     - 15,424 passed
+     - 2 frames aborted with TX_ER at the resets, 25 and 63 bytes long with the preamble
    * - ``reset_qspi``
      - pass
      - 1.55 / 1.54
      - 14,965 passed
      - refill pacing off by at most 8 cycles
    * - ``rxc_stop``
-     - fail
-     - 1.55 / 1.54
-     - 15,645 passed, 1 failed
-     - ``tx_abort``: frames of 752 and 925 bytes aborted, 861 TX_ER bytes in one
+     - pass
+     - 1.55 / 1.53
+     - 15,643 passed
+     - 2 frames aborted with TX_ER, 68 bytes long each with the preamble
    * - ``length_mismatch``
      - pass
      - 1.70 / 1.69
@@ -546,16 +546,10 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- When RXC stops while its frame is being sent, the forwarder keeps TX_EN high with TX_ER for up to 925 byte
-  times, although the frames are 64 bytes long. ``rxc_stop`` fails ``tx_abort`` on it (861 TX_ER bytes in one
-  frame).
 - A core PLL failure that stops the clocks corrupts the meter records of the SRAM writes in flight. The SRAM
   clock runs 270 degrees after ``core_clk`` from the same PLL, so the SRAM edge that belongs to the last
   ``core_clk`` edge before the stop is lost, and after the restart those writes take the data of their
   neighbours. ``pll_stop`` fails 6 record checks on it.
-- The watchdog counts milliseconds of the on-chip oscillator. At the assumed slow corner (``+OSC_SCALE=0.85``)
-  a 1 ms timeout releases the relays 177 us after the nominal lapse, and from a timeout of 6 ms the delay
-  exceeds 1 ms. Only the 1 ms timeout was run.
 - ``decision_timeout`` and ``rx_reset_end`` take internal signals by hierarchical reference, so they do not run
   on the netlist.
 - ``meter_torn_record`` puts the refill of the flooded bucket 2 cycles after two packet operations, which is
