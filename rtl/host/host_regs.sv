@@ -211,23 +211,6 @@ module host_regs
     end
   end
 
-  // An event pushed between the EVENT_LO and EVENT_HI reads of an empty FIFO must not be
-  // popped with the EVENT_LO value of the empty FIFO, so EVENT_HI right after EVENT_LO
-  // answers with the valid bit and type that EVENT_LO saw.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      after_event_lo <= 1'b0;
-      event_lo_valid <= 1'b0;
-      event_lo_type  <= '0;
-    end else if (request_valid && !request_write && read_wait == '0) begin
-      after_event_lo <= request_addr == REG_EVENT_LO;
-      event_lo_valid <= event_rd_valid;
-      event_lo_type  <= event_rd_data[35:32];
-    end else if (execute_write) begin
-      after_event_lo <= 1'b0;
-    end
-  end
-
   // Every write completes in the cycle after it is taken. An operation that finds its port
   // busy is refused and flagged instead of waiting, because a waiting request would be
   // overwritten by the next quad-SPI request, which has no way to wait.
@@ -249,6 +232,23 @@ module host_regs
   assign meter_start = meter_op && !meter_busy;
   assign reuse_start = reuse_op && !reuse_busy;
   assign refuse      = (trie_op && trie_busy) || (meter_op && meter_busy) || (reuse_op && reuse_busy);
+
+  // An event pushed between the EVENT_LO and EVENT_HI reads of an empty FIFO must not be
+  // popped with the EVENT_LO value of the empty FIFO, so EVENT_HI right after EVENT_LO
+  // answers with the valid bit and type that EVENT_LO saw.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      after_event_lo <= 1'b0;
+      event_lo_valid <= 1'b0;
+      event_lo_type  <= '0;
+    end else if (request_valid && !request_write && read_wait == '0) begin
+      after_event_lo <= request_addr == REG_EVENT_LO;
+      event_lo_valid <= event_rd_valid;
+      event_lo_type  <= event_rd_data[35:32];
+    end else if (execute_write) begin
+      after_event_lo <= 1'b0;
+    end
+  end
 
   // request sequencing
   always_ff @(posedge core_clk or negedge core_rst_n) begin
