@@ -108,13 +108,21 @@ for 15 oscillator cycles after configuration.
      - CS_N high, for the bit counter and command state only
      - every time CS_N is high (the request registers and toggles have no reset)
 
+The core domain has a second reset stage. The SRAM controllers take ``core_rst_n`` from the ``reset_sync``, and
+every other core_clk unit, including the core side of the descriptor and decision FIFOs, takes
+``core_unit_rst_n``. A 5-bit counter in the top level (``core_release_count``) is cleared asynchronously by
+``core_rst_n`` and releases ``core_unit_rst_n`` 16 core cycles after it. In that window the SRAM controllers
+replay their last 4 writes, as the specification describes under clocks and resets. Both stages run on
+core_clk, so the second one is no clock crossing. Where the core reset enters the FIFO resets of the receive and
+transmit domains, ``constraints/crossings.tsv`` names the counter as the source.
+
 The SRAM controllers do not take the core reset as a reset. They use the synchronized ``core_rst_n`` only to
-refuse new requests and to cancel read returns, and their pipelines, I/O data registers and output-enable
-registers have no reset. A write that was accepted before the reset therefore reaches the SRAM with its own
-data. A request presented in the cycle in which the reset asserts is either taken whole or dropped, because
-only its valid bit is gated by the reset and its address and data registers have none. The address and control
-I/O registers come up at their idle values on configuration, so the SRAMs are deselected until the first
-request.
+refuse new requests, to cancel read returns and to restart the replay, and their pipelines, write history, I/O
+data registers and output-enable registers have no reset. A write that was accepted before the reset therefore
+reaches the pins, and the replay repairs it if a stopped SRAM clock made the SRAM take it wrongly. A request
+presented in the cycle in which the reset asserts is either taken whole or dropped, because only its valid bit
+is gated by the reset and its address and data registers have none. The address and control I/O registers come
+up at their idle values on configuration, so the SRAMs are deselected until the first request.
 
 Clock crossings
 ---------------

@@ -146,7 +146,12 @@ Inside the device, each controller accepts one request per core cycle and return
 cycles after the read request. A request in the other direction from the previous cycle's request is not
 allowed, and the requesters (the trie arbiter and the meter engine) hold it for one cycle. A read issued after
 a write to the same address returns the written data. During a core reset the controller accepts no new
-request, and it completes every accepted write with its own data.
+request, and the writes already accepted still go to the pins. When its reset ends, the controller issues its
+last 4 accepted writes again in the order accepted, one per cycle, and the requesters leave reset 16 cycles
+after the controller, so the replay never meets a request. After every core reset each SRAM word therefore
+holds the data of the last write to it that the controller accepted, even when a stopped core PLL made the
+SRAM take the writes in flight with the wrong data. At the pins you see up to 4 writes in the first cycles after
+each core reset, which repeat earlier writes.
 
 Quad-SPI port
 -------------

@@ -391,7 +391,10 @@ below apply to that case only.
   and the log notes every change.
 * After a core reset an operation may start from the record before the last logged one, because a computed write
   that was not yet issued is lost, and the log notes every such case. For the same reason the final record of a
-  bucket whose last operation came within 400 cycles before the walker restarted may be the record before it.
+  bucket whose last operation came within 400 cycles before the walker restarted may be the record before it,
+  and such a bucket may be missing from ``meter_final.hex`` when that operation was its first write. The SRAM
+  controllers' replay after a core reset only writes again what logged operations wrote, so the checker does
+  not need to know of it.
 * After a PLL failure, or in a case that sets a watchdog timeout, frames sent in bypass are accepted whatever
   their decision.
 

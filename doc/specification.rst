@@ -831,12 +831,15 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
    * - core_clk
      - core PLL unlocked, core_clk stopped, or RESET bit 0
      - Classifiers, walkers, reorder buffers, meter engine, refill walker, register file and commit sequencer
-       are reset. Operations in flight are lost. The SRAM controllers finish every write that they accepted,
-       with its own data. Table contents in EBR and both SRAMs are kept. Bank 0 becomes active, busy clears,
-       the reuse list and the event FIFO are emptied, and the refill walker restarts at bucket 0. Force bypass
-       and WDOG_TIMEOUT keep their values, and the other registers return to their reset values.
-     - The first descriptor after release is classified with bank 0. Frames whose decisions were lost are
-       dropped and counted. You must reload and commit the tables if bank 1 was active.
+       are reset. Operations in flight are lost. When the reset ends, each SRAM controller writes its last 4
+       accepted writes again, in order, so every SRAM word holds the data of the last write to it that the
+       controller accepted, also after a stop of the SRAM clock (below). Table contents in EBR and both SRAMs
+       are kept. Bank 0 becomes active, busy clears, the reuse list and the event FIFO are emptied, and the
+       refill walker restarts at bucket 0. Force bypass and WDOG_TIMEOUT keep their values, and the other
+       registers return to their reset values.
+     - The rest of the core domain leaves reset 16 core cycles after the SRAM controllers. The first
+       descriptor after that is classified with bank 0. Frames whose decisions were lost are dropped and
+       counted. You must reload and commit the tables if bank 1 was active.
    * - qspi_sclk
      - CS_N high, for the bit counter and command state only
      - CS_N high ends the transaction. The address and data holding registers and the handshake toggles have
@@ -847,6 +850,24 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
      - power-on only
      - The supervisor holds every other domain in reset and the relay released (bypass).
      - The box stays in bypass until you arm it.
+
+The SRAM clock pins run 270 degrees after core_clk from the same PLL. If the core PLL stops its outputs
+between a core_clk edge and the SRAM clock edge that follows it, that SRAM edge is lost and the SRAM falls one
+edge behind the controller's pipeline. Only writes accepted in the 3 cycles before the last core_clk edge are
+hit. The write whose address was on the pins at the lost edge is not taken at all, and the two before it take
+the data that the controller drives one cycle later, which is the next write's data or an undriven bus. The
+SRAM only ever samples addresses that the controller drove, so no other word is touched.
+
+Each SRAM controller therefore keeps its last 4 accepted writes (address and data, oldest first) in registers
+without a reset, and after every core reset it issues them again in their original order, in the first 4
+cycles after its own reset ends. The other core units are held in reset for 16 more cycles, so the replay never
+meets a request, and the free cycle before the first read follows from the gap. The history has no valid
+entries after configuration. Writing the same data again changes nothing, because no other agent writes the
+SRAMs, so a core reset with the clock running (RESET bit 0) leaves the SRAM contents as they were. A stop during
+the replay asserts the core reset again, and the next release replays the same 4 writes from the start.
+
+The replay assumes that every SRAM clock edge that does arrive is a whole edge. A PLL that produces runt pulses
+as it loses lock can violate the SRAM's setup and hold at any address, and that case is not covered.
 
 Fail-open
 ---------

@@ -104,7 +104,12 @@ computed on the last edge before a core PLL stops its clock is still logged. The
 of core clock edges since time 0, up to the one that presented the operation.
 At the end of a run the log is closed first. Every logged operation except a host read writes both words of each
 bucket it hits, so the testbench counts those writes and dumps ``meter_final.hex`` at the moment the meter SRAM has
-received exactly that many. The dump then holds every logged operation and nothing later.
+received exactly that many. The writes that the meter SRAM controller replays after each core reset are counted
+separately, through a hierarchical reference to the controller's request register, and added to the total.
+The dump then holds every logged operation and nothing later. Two cases break the exact count, and both make the
+dump late, never early. A write that the meter engine computed but had not issued at a core reset is logged
+and never written, and a write whose address was on the pins at a lost SRAM clock edge reaches the SRAM only as
+a replayed write. The model check accepts the next few refills after the end of the log for that reason.
 
 The host script format has one command beyond the exchange format, ``ABORT <W|R> <addr> <phase> [data]``. It
 raises CS_N in the middle of the command (after 1 SCLK cycle), address (4), dummy (10, reads only) or data phase
@@ -167,7 +172,8 @@ pins show, and it writes one line per check into ``summary.txt``.
        allowed only while a disturbance lasts, which is from a write to CONTROL or RESET, an RXSTOP or a PLLFAIL
        until 100 us after its end.
    * - ``meter_dump``
-     - The meter SRAM receives the writes of every logged operation within 5 us of the end of the run.
+     - The meter SRAM receives the writes of every logged operation, and every replayed write, within 5 us of
+       the end of the run.
    * - ``fail_open``
      - Both ``relay_inline`` bits fall within 1 ms of each PLL lock loss (the PLLFAIL start) and of each nominal
        watchdog lapse, which is WDOG_TIMEOUT ms after the end of the last kick, timeout write or arm. The box
@@ -191,8 +197,16 @@ pins show, and it writes one line per check into ``summary.txt``.
      - When the receive reset of port n (``rx_arst_n``, RTL only) asserts while the port that sends port n's
        frames has TX_EN high, TX_EN is low at a rising TXC edge within 15 byte times (120 ns). The line is
        written when such a frame was timed or the case asks for one.
+   * - ``sram_edges``
+     - A case with ``bench = lost_sram_edge`` must lose at least one SRAM clock edge at a core PLL stop. The
+       testbench counts the rising edges of ``core_clk`` and of the SRAM clock (RTL only) and takes the
+       difference right after each SRAM clock edge. The line also gives the number of replayed writes.
 
 A run that hits the time-out writes ``FAIL timeout``.
+
+When a case stops the core PLL, the testbench sets the stop 1 ns after the next ``core_clk`` edge, so the SRAM
+clock edge that belongs to that ``core_clk`` edge is always lost. That is the worst case for the SRAM writes in
+flight, and a stop at a random time would miss it one time in four.
 
 Test cases
 ----------
@@ -264,7 +278,9 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
      -
    * - ``pll_stop``
      - The transmit PLL and later the core PLL lose lock with their output clocks stopped for 20 us. After the
-       core failure the host waits for the core domain, commits the tables twice and re-arms. Gives the
+       core failure the host waits for the core domain, commits the tables twice and re-arms. The core stop
+       loses an SRAM clock edge with meter writes in flight (``bench = lost_sram_edge``), so the records
+       match the model only if the SRAM controllers replay their last writes after the core reset. Gives the
        fail-open figures of both PLLs with stopped clocks.
      -
    * - ``watchdog_lapse``
@@ -329,11 +345,11 @@ folder and gives TRELLIS_IO the pad delays (3 ns out, 1 ns in), because the netl
 plain flip-flops. For the same reason the testbench delays the SRAM address, CE# and WE# pins by 3 ns in a netlist
 run. It also gives ``DP16KD`` a behavioural body, because yosys ships it as an empty black box, and it stops the run
 on any block RAM setting that the body does not model. The netlist has no meter log port, so the model check,
-``meter.log`` and the ``meter_dump`` check are left out. Instead the script runs the same case on the RTL, which must
-pass its model check, and requires the netlist's ``tx0.log`` to ``tx3.log``, ``host.log`` and ``events.log`` to equal
-the RTL's to the byte and the picosecond. A ``frames_out`` check also fails if a port received frames while its
-partner sent none. Icarus
-can run the netlist too, but it is too slow for a case of 200 us. The Verilator build of the netlist takes about
+``meter.log`` and the ``meter_dump`` check are left out, and the replayed writes are not counted. The netlist run
+dumps the meter SRAM at the end of the run, and that dump is not compared. Instead the script runs the same case
+on the RTL, which must pass its model check, and requires the netlist's ``tx0.log`` to ``tx3.log``, ``host.log``
+and ``events.log`` to equal the RTL's to the byte and the picosecond. A ``frames_out`` check also fails if a port
+received frames while its partner sent none. Icarus can run the netlist too, but it is too slow for a case of 200 us. The Verilator build of the netlist takes about
 8 minutes with the C++ compiler's optimization off, and a 230 us case then runs in 3 minutes.
 
 Planted faults in the testbench checks
@@ -384,6 +400,10 @@ line.
      - ``vlan_padded``
      - The meter SRAM model holds its outputs one period longer after a read, so it overlaps the write after
        the free cycle and ``sram_pins`` must fail.
+   * - ``lost_sram_edge``
+     - ``pll_stop``
+     - The core PLL stops when the host asks, not just after a ``core_clk`` edge, and in this case that falls
+       after the SRAM clock edge, so no edge is lost and ``sram_edges`` must fail.
 
 Results
 -------
@@ -493,9 +513,11 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
      - last frame dropped 6,203 ns after its first byte, 3 lost decisions
    * - ``pll_stop``
      - fail
-     - 1.57 / 1.53
-     - 21,090 passed, 6 failed
-     - relays released 266 ns (transmit) and 288 ns (core) after the failures; 6 record checks fail after the core clock stop
+     - 1.58 / 1.55
+     - 21,458 passed, 3 failed
+     - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 4 meter
+       and 4 trie writes replayed. ``record`` fails twice on the torn record of bucket 262,899 and
+       ``tx_framing`` on a frame cut after 1 byte by the transmit PLL stop (known issues)
    * - ``watchdog_lapse``
      - pass
      - 1.42 / 1.40
@@ -524,7 +546,7 @@ CI cases took 287 s four at a time, and ``drain_reserve`` takes about 6 minutes,
    * - Model self-tests with planted faults
      - every test fails (SRAM 9 in Icarus and 8 in Verilator, PHY 15, quad-SPI 3 failures)
    * - Planted faults in the testbench checks
-     - all eleven caught
+     - all eleven caught, and ``lost_sram_edge`` caught when it was added (run alone)
    * - Line coverage, the first 15 CI cases
      - 97.2% of 1,963 RTL line points (target 90%), lowest file ``supervisor.sv`` at 90.9%, every case passing
    * - Netlist smoke run, ``vlan_padded`` in Verilator
@@ -544,10 +566,19 @@ Known issues
 - When RXC stops while its frame is being sent, the forwarder keeps TX_EN high with TX_ER for up to 925 byte
   times, although the frames are 64 bytes long. ``rxc_stop`` fails ``tx_abort`` on it (861 TX_ER bytes in one
   frame).
-- A core PLL failure that stops the clocks corrupts the meter records of the SRAM writes in flight. The SRAM
-  clock runs 270 degrees after ``core_clk`` from the same PLL, so the SRAM edge that belongs to the last
-  ``core_clk`` edge before the stop is lost, and after the restart those writes take the data of their
-  neighbours. ``pll_stop`` fails 6 record checks on it.
+- A transmit PLL that stops its clock 3.5 ns after TX_CTL rose for a preamble leaves a frame of 1 byte on the
+  wire, which ends with TX_CTL low when the clock returns in reset. The specification allows a frame to end
+  early at a transmit reset, but ``tx_framing`` counts a frame without TX_ER and without a whole preamble as
+  an error even during a disturbance, so ``pll_stop`` fails that check (1 error at 173.4 us).
+- A core reset that asserts between the two writes of one meter record leaves the record torn, with the new
+  word 0 and the old word 1. The meter engine issues word 1 in the cycle after word 0, and the reset clears it
+  before it reaches the SRAM controller, so the replay cannot repair it. In ``pll_stop`` the core PLL stops
+  right after the word 0 write of bucket 262,899, and ``record`` fails twice at the next operation on that
+  bucket. A core reset by the RESET register can land in the same cycle, although no case shows it. The
+  specification's outcome ("operations in flight are lost") does not hold for that record.
+- A packet or refill operation that is logged while its record write still waits in the meter engine loses
+  that write at a core reset. The model check accepts the record before it, and accepts the bucket's absence
+  from ``meter_final.hex`` when that was its first write, so such a loss is not reported as a failure.
 - The watchdog counts milliseconds of the on-chip oscillator. At the assumed slow corner (``+OSC_SCALE=0.85``)
   a 1 ms timeout releases the relays 177 us after the nominal lapse, and from a timeout of 6 ms the delay
   exceeds 1 ms. Only the 1 ms timeout was run.

@@ -1165,10 +1165,11 @@ class Checker {
                     "bucket " + std::to_string(bucket) + " word " + std::to_string(entry.first & 1) + " is " +
                         std::to_string(entry.second) + ", model " + std::to_string(want));
     }
+    // A bucket whose only logged write was still queued in the engine at a core reset was never written.
     long absent = 0;
     for (uint32_t bucket : touched_) {
       bool recent = end_cycle_ - last_cycle_[bucket] <= 64;
-      if (!recent && (!words.count(bucket << 1) || !words.count((bucket << 1) | 1))) ++absent;
+      if (!recent && !lost_at_reset(bucket) && (!words.count(bucket << 1) || !words.count((bucket << 1) | 1))) ++absent;
     }
     tally_.expect(absent == 0, "final", std::to_string(absent) + " buckets written by logged operations are not in " + path);
     out_ << "check: meter_final.hex " << compared << " words compared, " << late

@@ -121,11 +121,27 @@ module mastiff_top (
   );
 
   // domain resets
+  // The SRAM controllers sample core_rst_n as a synchronous input, and the release counter below
+  // takes it as an asynchronous reset.
+  /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic tx_rst_n;
 
   reset_sync core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
   reset_sync tx_reset   (.clk(tx_clk),   .arst_n(tx_arst_n),   .rst_n(tx_rst_n));
+
+  // Release the rest of the core domain 16 cycles after the SRAM controllers, which replay
+  // their last writes in that window and take no request while they do.
+  logic [4:0] core_release_count;
+  logic       core_unit_rst_n;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)                 core_release_count <= '0;
+    else if (!core_release_count[4]) core_release_count <= core_release_count + 1'b1;
+  end
+
+  assign core_unit_rst_n = core_release_count[4];
 
   // quad-SPI pins
   logic [3:0]  qspi_in;
@@ -183,7 +199,7 @@ module mastiff_top (
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_unit_rst_n),
     .bypass         (bypass),
     .up_txd         (rgmii_txd[3:0]),
     .up_tx_ctl      (rgmii_tx_ctl[0]),
@@ -216,7 +232,7 @@ module mastiff_top (
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_unit_rst_n),
     .bypass         (bypass),
     .up_txd         (rgmii_txd[11:8]),
     .up_tx_ctl      (rgmii_tx_ctl[2]),
@@ -303,7 +319,7 @@ module mastiff_top (
 
   core_top core (
     .core_clk            (core_clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_unit_rst_n),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
     .desc_a              (desc_a),

@@ -33,26 +33,74 @@ module sram_ctrl (
   end
 
   // The pipeline has no reset, so a write that was accepted before a core reset still reaches
-  // the pins with its own data. rst_n only blocks new requests and cancels read returns.
+  // the pins. rst_n only blocks new requests and cancels read returns.
   /* verilator lint_off PROCASSINIT */
   logic        request_valid  = 1'b0;
   logic        request_write  = 1'b0;
+  logic        request_replay = 1'b0;
   logic        write_stage2   = 1'b0;
   logic        write_stage3   = 1'b0;
   logic [SRAM_RD_LATENCY-1:1] read_pending = '0;
+  logic [3:0]  history_valid  = '0;
+  logic [2:0]  replay_step    = 3'd4;
   /* verilator lint_on PROCASSINIT */
   logic [19:0] request_addr;
   logic [35:0] request_data;
   logic [35:0] data_stage2;
   logic [35:0] data_stage3;
   logic [35:0] capture;
+  logic [3:0][19:0] history_addr;
+  logic [3:0][35:0] history_data;
+  logic        replaying;
+  logic        next_valid;
+  logic        next_write;
+  logic [19:0] next_addr;
+  logic [35:0] next_data;
+
+  // A core PLL that stops between a core_clk edge and its SRAM clock edge loses that SRAM edge, and
+  // the writes in flight then take the data of their neighbours. Keep the last 4 writes, oldest
+  // first, and write them again in order after every core reset, while the rest of the core domain
+  // is still held in reset. Rewriting is harmless because no other agent writes the SRAM.
+  assign replaying = rst_n && !replay_step[2];
+
+  // Step through the history once after each reset
+  always_ff @(posedge clk) begin
+    if (!rst_n)         replay_step <= '0;
+    else if (replaying) replay_step <= replay_step + 1'b1;
+  end
+
+  // Take a replayed write or the core request
+  always_comb begin
+    if (replaying) begin
+      next_valid = history_valid[replay_step[1:0]];
+      next_write = 1'b1;
+      next_addr  = history_addr[replay_step[1:0]];
+      next_data  = history_data[replay_step[1:0]];
+    end else begin
+      next_valid = req_valid && rst_n;
+      next_write = req_write;
+      next_addr  = req_addr;
+      next_data  = req_wdata;
+    end
+  end
 
   // Register the request
   always_ff @(posedge clk) begin
-    request_valid <= req_valid && rst_n;
-    request_write <= req_write;
-    request_addr  <= req_addr;
-    request_data  <= req_wdata;
+    request_valid  <= next_valid;
+    request_write  <= next_write;
+    request_replay <= replaying;
+    request_addr   <= next_addr;
+    request_data   <= next_data;
+  end
+
+  // Record each write taken from the core. It is taken from the request register, so that the
+  // history holds exactly the writes that go to the pins, even if the reset asserts at the edge.
+  always_ff @(posedge clk) begin
+    if (request_valid && request_write && !request_replay) begin
+      history_valid <= {1'b1, history_valid[3:1]};
+      history_addr  <= {request_addr, history_addr[3:1]};
+      history_data  <= {request_data, history_data[3:1]};
+    end
   end
 
   // Delay write data to the second SRAM clock after its address
@@ -66,16 +114,23 @@ module sram_ctrl (
 `ifndef SYNTHESIS
   // Check the free cycle at each change of direction
   always @(posedge clk) begin
-    if (rst_n && req_valid && request_valid && req_write != request_write)
+    if (next_valid && request_valid && next_write != request_write)
       $error("sram_ctrl: %s requested right after a %s, with no free cycle for the bus to turn",
-             req_write ? "write" : "read", req_write ? "read" : "write");
+             next_write ? "write" : "read", next_write ? "read" : "write");
+  end
+
+  // Check that the core stays in reset until the replay is over
+  always @(posedge clk) begin
+    if (replaying && req_valid)
+      $error("sram_ctrl: %s requested at %05h during the write replay after a core reset",
+             req_write ? "write" : "read", req_addr);
   end
 `endif
 
   // Track reads to the return cycle
   always_ff @(posedge clk) begin
     if (!rst_n) read_pending <= '0;
-    else        read_pending <= {read_pending[SRAM_RD_LATENCY-2:1], req_valid && !req_write};
+    else        read_pending <= {read_pending[SRAM_RD_LATENCY-2:1], next_valid && !next_write};
   end
 
   // Register the read data once in the fabric

@@ -49,6 +49,7 @@ meter_reads meter_torn_record verilator FAIL meter_reads
 tx_abort reset_rx verilator FAIL tx_abort
 rx_reset_end reset_rx verilator FAIL rx_reset_end
 contention vlan_padded verilator FAIL sram_pins
+lost_sram_edge pll_stop verilator FAIL sram_edges
 LIST
 while [ $running -gt 0 ]; do
   wait -n || status=1

@@ -147,6 +147,8 @@ module tb_top;
   logic         dump_now = 1'b0;
   logic         dump_done;
   logic [31:0]  logged_writes = 0;
+  logic [31:0]  replayed_writes = 0;
+  int           trie_replays = 0;
   logic [31:0]  trie_violations, meter_violations;
   logic [31:0]  trie_writes, meter_writes;
 
@@ -179,7 +181,7 @@ module tb_top;
     .clk(meter_sram_clk), .addr(meter_addr_pad), .dq(meter_sram_dq), .ce_n(meter_ce_n_pad),
     .we_n(meter_we_n_pad), .adv_ld_n(meter_sram_adv_ld_n), .oe_n(meter_sram_oe_n), .bw_n(meter_sram_bw_n),
     .controller_drive(meter_drive),
-    .check_enable(checks_armed), .dump_request, .dump_after_writes(logged_writes), .dump_now, .dump_done,
+    .check_enable(checks_armed), .dump_request, .dump_after_writes(logged_writes + replayed_writes), .dump_now, .dump_done,
     .violations(meter_violations), .contentions(meter_contentions), .writes(meter_writes)
   );
 
@@ -211,9 +213,27 @@ module tb_top;
     dut.clock_gen.tx_pll.sim_unlock = pll_fail_tx;
     dut.clock_gen.tx_pll.sim_stop   = pll_fail_tx && pll_stop_tx;
   end
+
+  // Stop the core clocks 1 ns after a core_clk edge, so that the SRAM clock edge 270 degrees
+  // after it is lost. That is the worst case for the writes in flight.
   always @(posedge pll_fail_core or negedge pll_fail_core) if ($time > 0) begin
     dut.clock_gen.core_pll.sim_unlock = pll_fail_core;
-    dut.clock_gen.core_pll.sim_stop   = pll_fail_core && pll_stop_core;
+    if (pll_fail_core && pll_stop_core && plant != "lost_sram_edge") begin
+      @(posedge dut.core_clk);
+      #(1000);
+    end
+    dut.clock_gen.core_pll.sim_stop = pll_fail_core && pll_stop_core;
+  end
+
+  // Count the SRAM clock edges that a core PLL stop took away. Each SRAM clock edge follows its
+  // core_clk edge by 270 degrees, so right after it both counts are equal unless one was lost.
+  int core_clk_edges = 0;
+  int sram_clk_edges = 0;
+  int lost_sram_edges = 0;
+  always @(posedge dut.core_clk) core_clk_edges++;
+  always @(posedge dut.sram_clk) begin
+    sram_clk_edges++;
+    lost_sram_edges = core_clk_edges - sram_clk_edges;
   end
 
   // Scale the on-chip oscillator (+OSC_SCALE=0.85 is its slowest assumed corner)
@@ -266,6 +286,16 @@ module tb_top;
                 dut.core.log_charge_len, dut.core.log_forward, dut.core.log_record0, dut.core.log_record1);
       meter_ops = meter_ops + 1;
     end
+  end
+
+  // Count the meter writes that the controller replays after each core reset. The SRAM
+  // receives them on top of the logged writes, so the dump waits for both.
+  always @(posedge dut.core_clk) begin
+    #1;
+    if (dut.meter_sram.request_valid === 1'b1 && dut.meter_sram.request_replay === 1'b1)
+      replayed_writes = replayed_writes + 1;
+    if (dut.trie_sram.request_valid === 1'b1 && dut.trie_sram.request_replay === 1'b1)
+      trie_replays = trie_replays + 1;
   end
 `endif
 
@@ -422,6 +452,7 @@ module tb_top;
 
   // Requirements of the case, from its bench lines
   logic need_overlap = 1'b0;
+  logic need_lost_sram_edge = 1'b0;
   logic need_rx_reset_end = 1'b0;
   logic need_tx_abort = 1'b0;
   logic [2:0] need_fail_open = 3'b000;
@@ -437,6 +468,7 @@ module tb_top;
       if ($sscanf(line, "bench = %s", name) != 1) continue;
       fields = $sscanf(line, "bench = %s %s", name, argument) == 2 ? 2 : 1;
       if (name == "meter_overlap") need_overlap = 1'b1;
+      else if (name == "lost_sram_edge") need_lost_sram_edge = 1'b1;
       else if (name == "rx_reset_end") need_rx_reset_end = 1'b1;
       else if (name == "tx_abort") need_tx_abort = 1'b1;
       else if (name == "decision_timeout" && fields == 2) timeout_port = argument.atoi();
@@ -794,11 +826,12 @@ module tb_top;
     end
 `else
     if (dump_late) begin
-      $fdisplay(summary_fd, "FAIL meter_dump: %0d of the %0d writes of logged operations reached the SRAM in 5 us",
-                meter_writes, logged_writes);
+      $fdisplay(summary_fd, "FAIL meter_dump: %0d of the %0d writes of logged operations and replays reached the SRAM in 5 us",
+                meter_writes, logged_writes + replayed_writes);
       failed = 1'b1;
     end else begin
-      $fdisplay(summary_fd, "PASS meter_dump (after %0d writes)", logged_writes);
+      $fdisplay(summary_fd, "PASS meter_dump (after %0d logged and %0d replayed writes, %0d trie writes replayed)",
+                logged_writes, replayed_writes, trie_replays);
     end
 `endif
     if (tx_error_total != 0 || unexpected_aborts != 0) begin
@@ -865,6 +898,23 @@ module tb_top;
       end
 `endif
     end
+
+    // SRAM clock edges lost at core PLL stops
+`ifdef NETLIST
+    if (need_lost_sram_edge) begin
+      $fdisplay(summary_fd, "FAIL sram_edges: needs the core PLL stop, which the netlist run does not force");
+      failed = 1'b1;
+    end
+`else
+    if (need_lost_sram_edge && lost_sram_edges <= 0) begin
+      $fdisplay(summary_fd, "FAIL sram_edges: %0d SRAM clock edges lost at core PLL stops, the case needs one",
+                lost_sram_edges);
+      failed = 1'b1;
+    end else if (need_lost_sram_edge || lost_sram_edges != 0) begin
+      $fdisplay(summary_fd, "PASS sram_edges: %0d SRAM clock edges lost at core PLL stops, %0d meter and %0d trie writes replayed",
+                lost_sram_edges, replayed_writes, trie_replays);
+    end
+`endif
 
     // Meter SRAM order at the pins
     if (meter_straddles != 0 || (need_overlap && meter_overlaps == 0)) begin
