@@ -101,7 +101,8 @@ The script builds the model, generates ``build/tb/<case>/stim`` from ``tests/cas
 simulator once per set of sources (Verilator by default), simulates into ``build/tb/<case>/out`` and runs the
 model check. It exits non-zero if the simulator fails, ``summary.txt`` is missing or has a ``FAIL`` line, or the
 check reports a failure or no summary line. ``TB_TIMEOUT_US`` sets the simulation time-out, which is otherwise twice the traffic time of the case and at least 5,000 us.
-``make test`` runs every case listed in ``tb/top/ci_cases.txt``.
+``make test`` runs every case listed in ``tb/top/ci_cases.txt``. ``make full`` runs the longer cases of
+``tb/top/full_cases.txt`` and the cases that fail on a known issue, one case name and any plusargs a line.
 
 The testbench also writes ``meter.log``, one line per operation that the meter engine logs, taken from the engine's
 log port by a hierarchical reference. The port is sampled 1 ps after each core clock edge, so an operation
@@ -173,9 +174,10 @@ pins show, and it writes one line per check into ``summary.txt``.
        gives the number of contentions among the errors, and on the netlist it says that contention was not
        checked.
    * - ``tx_framing``
-     - Every transmitted frame has a correct preamble and SFD and no unknown data. A frame aborted with TX_ER is
-       allowed only while a disturbance lasts, which is from a write to CONTROL or RESET, an RXSTOP or a PLLFAIL
-       until 100 us after its end.
+     - Every transmitted frame has a correct preamble and SFD and no unknown data. A frame aborted with TX_ER,
+       or cut inside a correct preamble (as a transmit reset ends a frame with TX_CTL low), is allowed only while
+       a disturbance lasts, which is from a write to CONTROL or RESET, an RXSTOP or a PLLFAIL until 100 us after
+       its end.
    * - ``meter_dump``
      - The meter SRAM receives the writes of every logged operation, and every replayed write, within 5 us of
        the end of the run.
@@ -519,10 +521,10 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
    * - ``pll_stop``
      - fail
      - 1.58 / 1.55
-     - 21,458 passed, 3 failed
+     - 21,459 passed, 2 failed
      - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 4 meter
-       and 4 trie writes replayed. ``record`` fails twice on the torn record of bucket 262,899 and
-       ``tx_framing`` on a frame cut after 1 byte by the transmit PLL stop (known issues)
+       and 4 trie writes replayed. ``record`` fails twice on the torn record of bucket 262,899 (known issue),
+       so the case runs in ``make full`` (``tb/top/full_cases.txt``) and not in CI
    * - ``watchdog_lapse``
      - pass
      - 1.42 / 1.40
@@ -568,10 +570,6 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- A transmit PLL that stops its clock 3.5 ns after TX_CTL rose for a preamble leaves a frame of 1 byte on the
-  wire, which ends with TX_CTL low when the clock returns in reset. The specification allows a frame to end
-  early at a transmit reset, but ``tx_framing`` counts a frame without TX_ER and without a whole preamble as
-  an error even during a disturbance, so ``pll_stop`` fails that check (1 error at 173.4 us).
 - A core reset that asserts between the two writes of one meter record leaves the record torn, with the new
   word 0 and the old word 1. The meter engine issues word 1 in the cycle after word 0, and the reset clears it
   before it reaches the SRAM controller, so the replay cannot repair it. In ``pll_stop`` the core PLL stops

@@ -42,9 +42,20 @@ module rgmii_monitor #(
   // Check the preamble, then log the frame and its tag
   task automatic close_frame();
     logic preamble_ok;
-    preamble_ok = (length >= 8);
-    for (int i = 0; i < 7 && i < length; i++) if (frame[i] !== 8'h55) preamble_ok = 1'b0;
-    if (length >= 8 && frame[7] !== 8'hD5) preamble_ok = 1'b0;
+    logic prefix_ok;
+    prefix_ok = 1'b1;
+    for (int i = 0; i < 7 && i < length; i++) if (frame[i] !== 8'h55) prefix_ok = 1'b0;
+    if (length >= 8 && frame[7] !== 8'hD5) prefix_ok = 1'b0;
+    preamble_ok = prefix_ok && length >= 8;
+
+    // A frame cut inside a good preamble, as a transmit reset does, counts as aborted
+    if (!preamble_ok && prefix_ok && length > 0) begin
+      aborts       = aborts + 1;
+      abort_time   = start_time;
+      abort_toggle = ~abort_toggle;
+      $display("%0t ps: tx%0d frame at %0d ps cut after %0d preamble bytes", $time, PORT, start_time, length);
+      return;
+    end
     if (!preamble_ok) begin
       report($sformatf("frame at %0d ps has a bad preamble or is too short (%0d bytes)", start_time, length));
       return;
