@@ -30,7 +30,7 @@ last rows were found by the ordering models and changed the plan in the same way
        toggle before the core samples them, so writes are lost, zeroed or doubled and a commit can be undone.
      - high
      - CS_N clears only the bit counter and the command state, asynchronously while SCLK is low. Holding
-       registers and toggles are reset at power-on only. A read pops the event FIFO after its last bit.
+       registers and toggles have no reset and start from their configuration values. A read pops the event FIFO after its last bit.
      - tests/cases/reset_qspi, and the host unit testbench (aborts in each phase, back-to-back transactions)
    * - DR-3
      - Decisions are matched to frames by order. A core reset with descriptors in flight leaves frames
@@ -99,7 +99,8 @@ last rows were found by the ordering models and changed the plan in the same way
        arrive at up to 11.9 M a second, far above the host's harvest rate, so counts are lost.
      - high
      - The refill walker drains a counter at 16,384 or more and queues a DRAIN event while the FIFO keeps a
-       reserve of 256 words for true wraps. The host empties the FIFO at least every 250 ms.
+       reserve of 2,048 words for true wraps. The host reads at least 500,000 words a second while EVENT_COUNT
+       is 1,024 or more (specification, section Harvest duty).
      - tests/cases/spread_flood_drain
    * - S3
      - SRAM address and data change on the same edge that clocks the SRAM, so hold time depends only on
@@ -127,23 +128,28 @@ last rows were found by the ordering models and changed the plan in the same way
      - high
      - Forwarding compares against the first read of the bucket, and an in-flight entry is kept until every
        operation that read before its write has been computed.
-     - murphi/meter_pipeline.m, and meter_torn_record (not yet written)
+     - murphi/meter_pipeline.m, and tests/cases/meter_torn_record: both ports flood one bucket, two packets
+       and the refill of that bucket are computed within 6 cycles, 241 reads go out ahead of an older write,
+       and the ``meter_reads`` check sees no write between the two reads of a record
    * - M2
      - A reuse hold on the merged stream lets a new-epoch frame of one port block the single output slot,
        while an old-epoch frame of the other port is still walking. Nothing retires again.
      - high
      - New-epoch operations wait in their own port's reorder buffer while a reuse list is pending, and busy
        stays set until the list has run.
-     - murphi/commit.m, and commit_reuse_two_ports (not yet written)
+     - murphi/commit.m, and tests/cases/commit_reuse_two_ports: two reuse commits at line rate, port 0 on
+       prefixes whose walks take six reads, port 2 alternating misses and hits
 
 Review of later changes
 -----------------------
 
-Four changes made after the plan was fixed were reviewed in the same way, from the requirements, the plan and
-the specification's description of each change. Rows C1, C3 and C6 are open faults, and C5 has been fixed.
-Rows C2 and C4 give what was checked in the parts of the first two changes where no fault was found. The
-figures in C1 come from the model library, and those in C6 from an event simulation of the refill walker, the
-event FIFO and the host harvest.
+Changes made after the plan was fixed were reviewed in the same way, from the requirements, the plan and
+the specification's description of each change. The first review covered the trie layout, the decision
+time-out, the reuse list and the drain reserve (C1 to C6), and the second the operation ports of the host,
+the harvest duty, the dropped-header sampler, the SRAM bus turn, the frame abort and the commit split (C7 and
+later). Rows marked none give what was checked where no fault was found. The figures in C1 come from the
+model library, and those in C6 from an event simulation of the refill walker, the event FIFO and the host
+harvest.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +192,8 @@ event FIFO and the host harvest.
      - State the time-out (49 ticks of 128 ns after the first byte is written) and the one-step skip in
        the frame number rules of the specification and in the outcome table of the interface
        specification.
-     - Phase 10 of the frame unit testbench, and a top-level case with a core reset followed by silence
-       (not yet written)
+     - Phase 10 of the frame unit testbench, and tests/cases/decision_timeout: after a core reset with no
+       later traffic the last frame is dropped 6,203 ns after its first byte (allowed 6,100 to 6,400 ns)
    * - C4
      - No fault found in the time-out itself. A decision that uses the whole 4 us bound still arrives at
        least 2.1 us before the earliest time-out (48 whole ticks, 6.14 us). A meter drop of a 64-byte frame
@@ -212,13 +218,14 @@ event FIFO and the host harvest.
        same way.
      - high
      - Fixed. The top 48 words of the event FIFO (16 records of 3 words) are kept for the reuse list, so the
-       list never waits for room. Drains stop at 304 free words. Wraps and LOST words are not written into
+       list never waits for room. Drains stop at the drain line of 2,000 words. Wraps and LOST words are not written into
        the top 48 words, and a wrap that finds no other room is lost and counted. A host record read waits
        for room outside them, and packet and refill operations pass it meanwhile. The reserve arithmetic
        now counts host record reads.
      - ``stream_reserve`` of the meter unit testbench (``tb/unit/meter/run.sh``), which fills the FIFO with
        host reads until they wait and then runs a 16-bucket reuse list, which must finish within 200
-       cycles. The case with drains holding the FIFO at the reserve at line rate is not yet written.
+       cycles, and tests/cases/drain_reserve (make full): drains hold the FIFO at the drain line at line rate,
+       a 16-bucket reuse list runs and busy clears within 2.4 us, no frame loses its decision
    * - C6
      - A counter whose drain is refused stays above 16,384 and wraps after fewer than 16,384 more counts, so
        true wraps arrive in bursts that the reserve cannot hold. Start from the specification's spread
@@ -229,12 +236,187 @@ event FIFO and the host harvest.
        with 64 + 64. The bound of 72 + 363 t also takes 32,768 counts per wrap, while a drained counter wraps
        after 16,385, which gives 72 + 726 t.
      - high
-     - No reserve size covers the burst, because it grows with the number of waiting counters. Hold packet
-       issue while the FIFO has fewer free words than the WRAP events that the operations in flight can
-       raise (four each), so that no WRAP is lost and counts stay exact while frames are dropped as lost
-       decisions. Refills keep their share. The host must then harvest without pause while EVENT_COUNT is
-       above 3,840, and the specification must give the corrected bound.
-     - A meter unit test with every record preset to 32,700 hits and drops, drains refused at the reserve,
-       and 8,704 frames over 128 source and 128 destination buckets with no harvest. It passes only when no
-       LOST word appears (not yet written). The model checker must also model FIFO room, which it leaves
-       out today.
+     - Fixed with a harvest duty and a larger wrap reserve, not by holding packet issue, which would make
+       frames wait. Drains stop at 2,000 words, so 2,048 words lie between the drain line and the 48 words of
+       the reuse list. While EVENT_COUNT is 1,024 or more the host reads at least 5,000 words in every 10 ms,
+       under a third of the quad-SPI port's 1.6 M words a second. Every waiting counter is then drained within
+       2.2 s, so at most 11.9 M x 2.3 s / 16,385 = 1,674 wraps fall together, and with 48 words of host
+       record reads that is 1,722 of 2,048. With a slower host each lost WRAP is counted exactly in LOST
+       words, and packet operations never wait.
+     - ``stream_wrap_bursts`` of the meter unit testbench: the case on the left with no harvest loses no
+       event (248 lost with the old reserve), the largest burst the duty allows (1,676 wraps and 16 record
+       reads) loses none, and 4,096 wraps with no harvest lose exactly what the LOST words count.
+       tests/cases/event_overflow (make full) reaches the full FIFO and LOST words at the top level, and
+       ``make -C model harvest`` runs the worst case at the duty with none lost
+   * - C7
+     - A harvest read of EVENT_LO and EVENT_HI that starts on an empty FIFO returns a torn word when an event
+       is pushed between the two reads. EVENT_LO reads 0, EVENT_HI then shows bit 31 set with the new word's
+       type, and the word is popped. A WRAP is applied to bucket 0, or a LOST count is read as 0, with no flag.
+       An event pushed 180 to 340 ns after CS_N falls is torn, 17 of 62 push times spaced 10 ns.
+     - high
+     - Fixed. An EVENT_HI read that directly follows an EVENT_LO read answers with the valid bit and type
+       that EVENT_LO saw, so the pushed word stays for the next read.
+     - The push-race step of the host unit testbench (17 of 62 torn on the old register file, none now)
+   * - C8
+     - The wrap reserve allows for 16 host record reads, but a record read was written up to 4,048 words. With
+       600 record reads issued before the frames of C6, 256 of 512 wraps are lost. A record written by the
+       host with both counters at 32,767 wraps after one count, which the bound does not allow for (344 of
+       2,400 wraps lost with 600 + 600 such buckets).
+     - medium
+     - Fixed. A host record read passes while the FIFO and its staging hold fewer than 2,048 words, and the
+       specification requires a record written by the host to leave both counters below 16,384.
+     - The C6 case with 600 record reads in the meter unit testbench (events lost with the old limit, none
+       now). The host-written case rests on the written rule, because the hardware does not check it.
+   * - C9
+     - No fault found in the operation ports. The trie arbiter is round-robin over three requesters, so the
+       host waits at most two grants. Two operation writes are at least 13 core cycles apart after the
+       request synchronizer, while a trie operation leaves the register file in 4 cycles at worst. STATUS bits
+       15 and 16 are set only by the host's own writes, so a host that polls before METER_CMD and REUSE is
+       never refused.
+     - none
+     - none needed
+     - Host unit testbench (held-port and random busy-port steps)
+   * - C10
+     - No fault found in the harvest bound itself. T = (1,048,576 + 49,927) / 498,546 = 2.203 s, and 11.904 M
+       x 2.303 s / 16,385 = 1,673 wraps. A host may go 6.9 ms without reading and still keep the duty, which
+       adds 5 wraps, so 1,726 of 2,048 words. A receiver that accepts 8-byte gaps raises the burst to 1,803
+       words. One event word is 30 SCLK cycles plus one with CS_N high, 1.61 M words a second.
+     - none
+     - none needed
+     - make -C model harvest, and the bound step of the meter unit testbench
+   * - C11
+     - The fix of C7 holds only inside one transaction. A read of EVENT_LO alone makes the quad-SPI target
+       prefetch EVENT_HI, and an EVENT_HI read in a second transaction then shows the live head word again.
+     - low
+     - Fixed in the interface specification, which requires EVENT_LO and EVENT_HI in one read transaction and
+       says why.
+     - The register table of the interface specification
+   * - C12
+     - The event FIFO limits in the documents were not the ones that the engine computes. Drains stop at
+       1,992 words with nothing in flight, and the record-read limit also reserved 28 words for operations in
+       flight, so only about nine record reads fitted above a FIFO held at the drain line, not 16.
+     - low
+     - Fixed. The record-read limit counts the FIFO and its staging only, reads already past the check add at
+       most 21 words, and both limits are given as the engine computes them.
+     - The reserve and bound steps of the meter unit testbench (host reads stop at 2,064 words, 16 record
+       reads pass above the drain line)
+   * - C13
+     - The documents said that the trie arbiter grants a waiting host request within 3 core cycles. With the
+       free cycle at a change of direction it takes up to 4, which the arbiter check shows with both walkers
+       requesting every cycle. Trie operation writes are still 13 cycles apart, so none is refused.
+     - low
+     - Fixed in both documents (4 core cycles).
+     - The held-port step of the host unit testbench
+   * - C14
+     - No fault found in the SRAM access budget with turns. The meter engine changes direction only through a
+       free cycle and keeps the reads of an operation together, so (2.976 M + 5.243 M) x 2 = 16.4 M free
+       cycles and 44.8 M accesses give 61.2 M of 63 M. On the trie SRAM only host writes turn the bus, 45.7 M
+       of 63 M at worst. The overlap and gap figures of the I/O timing budgets follow from their assumed
+       figures.
+     - none
+     - none needed
+     - ``sram_pins`` in every top-level case, and the direction check of the SRAM controller
+
+Faults found by tests
+---------------------
+
+These faults were found by the testbenches, the place and route runs and the checks, not by a review. Each
+row gives the case that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A TRIE_DATA_HI, TRIE_CMD, METER_CMD or REUSE write whose port still held the previous operation stalled
+       the register file, and the next quad-SPI request rewrote the held fields 6 to 8 SCLK periods later.
+       The core then performed a request twice, or two requests were lost. The old register file lost 24 of
+       88 requests in the held-port step of the host unit testbench.
+     - high
+     - The register file never waits. An operation write that finds its port busy has no effect and sets
+       STATUS bit 13, and bits 14 to 16 show the trie, meter and reuse ports busy. The host polls bit 15 before
+       METER_CMD and bit 16 before REUSE.
+     - Host unit testbench: held-port step, and 100 random operations against ports busy for 0 to 150 cycles.
+       Every generated host script reads STATUS bit 13 as 0 at its end.
+   * - F2
+     - The quad-SPI request registers took the oscillator power-on reset, whose release is not synchronized
+       to SCLK, so the host had to keep SCLK quiet for 2 us after configuration.
+     - medium
+     - The request side of the target has no reset and starts from its configuration values.
+     - Host unit testbench power-up step (a read clocked across the oscillator reset release)
+   * - F3
+     - With no turnaround cycle the SRAM and the FPGA both drove the data bus at each change of direction,
+       0.72 ns (read to write) and 1.78 ns (write to read) at the SRAM pins on assumed figures. flood_64
+       showed 435 contentions and latency 500.
+     - high
+     - A free cycle at every change of direction on both buses. The meter engine lets reads go ahead of
+       queued writes while the bus reads, so the budget is 61.2 M of 63 M accesses a second.
+     - ``sram_pins`` in every top-level case (contention from the drive enables in both simulators), the
+       direction check of the SRAM controller, and the meter mutant ``no_free_cycle``
+   * - F4
+     - When RXC stopped or a receive domain was reset while its frame was being cut through, the forwarder
+       kept TX_EN high with TX_ER until the supervisor reset the port: frames of 752 and 925 bytes in
+       rxc_stop, although the frames are 64 bytes long.
+     - medium
+     - A frame ends on its fourth byte time without an entry, with TX_ER. TX_EN is low within 15 byte times
+       of a receive reset.
+     - Frame unit testbench phase 11, and ``tx_abort`` and ``rx_reset_end`` in rxc_stop and reset_rx
+   * - F5
+     - Synthesis merged 12 pairs of identical synchronizers, so one reset synchronizer served loads in both
+       pairs across the die. Seed 2 missed tx_clk at 117.2 MHz on that path.
+     - high
+     - Every reset and bit synchronizer keeps its flip-flops, and the forwarder's flush is a register fed by
+       the read-side synchronizer.
+     - runs/2026-12-20-pnr-reset-sync.rst; the crossing check finds each synchronizer
+   * - F6
+     - The floorplan constrained flip-flops only. nextpnr places a carry chain with its flip-flops, a LUT with
+       the flip-flop it drives and distributed RAM as one cluster, so a cluster whose flip-flops belonged to
+       two regions had no legal site and the static legaliser never ended.
+     - medium
+     - flow/floorplan.py puts each cluster whole into the region of its flip-flops, leaves a cluster that
+       spans two regions free, and stops on an unknown unit or a region over 60% full. The regions are on by
+       default.
+     - runs/2026-12-20-pnr-floorplan-fixed.rst, and two planted bad floorplans that stop the run
+   * - F7
+     - With the PHY receive delay on and 90 taps, the RGMII receive window kept 0.1 ns at the worst corner on
+       assumed tap and injection delays.
+     - medium
+     - PHY receive delay off (strap) and 18 taps, 0.24 ns at the worst corner, still on assumed figures. The
+       tap count must be measured on a board.
+     - The RGMII receive budget of the I/O timing budgets; the I/O register check requires 18 taps; the
+       IDDRX1F model stops on a data change within 700 ps of its sample
+   * - F8
+     - The watchdog counted milliseconds of the nominal on-chip oscillator. At its assumed slow corner a
+       timeout of 6 ms or more released the relays more than 1 ms after the host's deadline.
+     - low
+     - The watchdog counts milliseconds of the slow corner and lapses 0.74 to 1.0 times the timeout after
+       the last restart.
+     - Host unit testbench at 0 and +/-15% (the old count lapses at 1,176.9 us at -15%), and watchdog_lapse at
+       0.85 and 1.15 (make full)
+   * - F9
+     - A core PLL that stops just after a core_clk edge loses the SRAM clock edge after it, and the writes in
+       flight are taken with the data of their neighbours. pll_stop failed 6 record checks.
+     - medium
+     - Each SRAM controller replays its last four writes after every core reset, and the other core units
+       leave reset 16 cycles later.
+     - pll_stop (``sram_edges`` requires a lost edge; 6 record failures with the replay disabled)
+   * - F10
+     - A core reset between the two writes of one meter record clears word 1 in the meter engine before the
+       SRAM controller takes it, so the record is left torn with a new word 0 and an old word 1. pll_stop
+       fails 2 record checks on bucket 262,899. A core reset from the RESET register can land in the same
+       cycle.
+     - medium
+     - Open. The meter engine would have to hand both words of a record to the SRAM controller as one request.
+     - pll_stop fails (make full, listed as a known issue)
+   * - F11
+     - A transmit PLL that stops just after TX_CTL rises leaves a frame of one preamble byte, which the
+       specification allows at a transmit reset, but the testbench counted it as a framing error.
+     - low
+     - The monitor counts a frame cut inside a correct preamble as aborted, which is allowed only during a
+       disturbance.
+     - pll_stop (``tx_framing`` passes), and the ``abort`` planted fault
