@@ -108,6 +108,9 @@ for 15 oscillator cycles after configuration.
      - power-on reset, and CS_N high for the bit counter and command state
      - the first 15 oscillator cycles, and every time CS_N is high
 
+The sampler and the decision FIFOs are reset by the AND of the synchronized core and transmit resets, through a
+``reset_sync`` on each side, so a reset of either domain resets both sides together.
+
 The SRAM controllers do not take the core reset as a reset. They use the synchronized ``core_rst_n`` only to
 refuse new requests and to cancel read returns, and their pipelines, I/O data registers and output-enable
 registers have no reset. A write that was accepted before the reset therefore reaches the SRAM with its own
@@ -323,6 +326,16 @@ that two readers sample a FIFO output every cycle instead of only when it is val
 decision comparison (``dec_match``, ``dec_older``) and the hold buffer's head-frame registers
 (``head_status``, ``head_next``). While the FIFO is empty they can capture a word that is being written, and
 their values are used only together with the valid flag registered on the same edge.
+
+The dropped-header sampler crosses the same way. Its 32 EBRs are written in ``tx_clk`` and read in
+``core_clk``. An entry is released through the gray-coded commit pointer two ``tx_clk`` cycles after its last
+write, and the core side counts it only after the two synchronizer stages and a conversion register. The core
+reads the head slot every cycle, and its output is used only while the count is not zero. The time counter and
+the count of refused samples cross as gray counters that step at most once per ``tx_clk`` cycle, and the core
+converts the 32-bit time in two register stages. A clear moves the head pointer by many slots at once, so the
+pointer that crosses back to ``tx_clk`` follows it one slot per core cycle and its gray code never changes in
+more than one bit. The enable bit crosses through a ``sync_bit`` and takes effect for samples that begin after
+it arrives.
 
 Special cases
 ~~~~~~~~~~~~~

@@ -117,11 +117,14 @@ gap between transmitted frames is 12 bytes, and 8 bytes at the least while a bac
    * - decision forward and frame longer than cut_len
      - sent up to cut_len bytes with inverted FCS
      - cut off
-   * - decision lost (reset, or the decision FIFO not ready), or no decision 6.1 to 6.3 us after the first byte
+   * - decision lost (reset, or the decision FIFO not ready)
      - absent
      - lost decisions
+   * - no decision 6.1 to 6.3 us after the first byte
+     - absent, first 64 bytes to the sampler
+     - lost decisions
    * - hold buffer full
-     - absent
+     - absent, the bytes stored (up to 64) to the sampler
      - overruns
    * - receive reset of the port while the frame is being sent
      - ends with TX_ER asserted, so the next hop drops it
@@ -200,6 +203,69 @@ Register behaviour
        wait too.
    * - RULE, PROFILE, RANGE, L1
      - Writes go to the shadow bank. A write while busy is ignored and sets STATUS bit 11.
+   * - SAMPLE_CONTROL
+     - Bit 0 enables the sampler and is 1 after reset. A change applies to samples whose first byte comes
+       100 ns or more after the write, and a sample already started is completed. Writing 1 to bit 1 removes
+       the entries held and zeroes SAMPLE_LOST. Every write sets bit 0, so write 3 to clear and stay enabled.
+   * - SAMPLE_COUNT, SAMPLE_POP
+     - SAMPLE_COUNT gives the entries held. An entry is counted within 200 ns after the last byte of it and
+       of every earlier entry. A SAMPLE_POP write removes the head entry and is ignored when the count is 0.
+   * - SAMPLE_INFO, SAMPLE_STAMP, SAMPLE_DATA
+     - They show the head entry without a side effect, and read 0 when the sampler is empty.
+   * - SAMPLE_LOST
+     - Samples offered while enabled and not kept, 32 bits, wrapping.
+   * - SAMPLE_TIME
+     - The time counter as seen in the core domain, never ahead and at most 89 ns behind it.
+
+Dropped-header sampler
+----------------------
+
+The sampler keeps the first 64 bytes of frames that the forwarder of port 0 or port 2 discards, with the
+reason and a time stamp. Frames dropped by the meter, timed out or overrun are sampled. Frames whose decision
+was lost without a time-out are not. The specification gives the reasons and the time base. You drain the
+sampler as a FIFO.
+
+.. list-table:: Head entry registers
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Content
+   * - SAMPLE_INFO
+     - 6:0
+     - length, the number of valid bytes (1 to 64)
+   * -
+     - 7
+     - cut, the sample was ended by a receive reset of its port
+   * -
+     - 9:8
+     - reason code: 0 meter drop, 1 decision time-out, 2 hold buffer overrun
+   * -
+     - 11:10
+     - receive port, 0 or 2
+   * -
+     - 31
+     - valid, the FIFO holds an entry
+   * - SAMPLE_STAMP
+     - 31:0
+     - tx_clk cycle count when the first byte was copied
+   * - SAMPLE_DATA0 to SAMPLE_DATA15
+     - 31:0
+     - bytes 4k (bits 31:24), 4k + 1, 4k + 2 and 4k + 3 (bits 7:0), byte 0 being the first byte of the
+       destination MAC address. Bytes at or past the length read 0.
+
+To drain the sampler, read SAMPLE_COUNT, and for each entry read SAMPLE_INFO and SAMPLE_STAMP, then the data
+words from 0x0050 in one burst (as many as the length needs), and then write SAMPLE_POP. The data registers
+always show the current head, so pop only after the reads of that entry are complete. SAMPLE_LOST wraps, so
+use the difference of two reads.
+
+Each frame of these kinds is offered once, if at least one of its bytes was copied. While the sampler is
+enabled, each offered sample is either kept as an entry or counted in SAMPLE_LOST, never both. A reset of the
+core or the transmit domain empties the sampler, zeroes SAMPLE_LOST and restarts the time counter. While the
+sampler is in reset its registers read 0 and ignore writes. The sampler leaves reset two core cycles after
+both domains have, and the register file passes it each write a cycle after performing it, so a write
+performed in the first cycle after a core reset is applied. After a transmit reset alone, allow 50 ns before
+you access the sampler.
 
 Collisions
 ----------
@@ -265,6 +331,19 @@ operation.
      - A push and a pop in one cycle both happen. EVENT_COUNT shows the new count after both.
    * - port counter read against a frame end
      - The snapshot includes the frame or does not, and the order is free. Counts are never lost.
+   * - sampler first bytes in one cycle
+     - Port 0's sample comes first. With one free slot, port 0's is kept and port 2's is counted in
+       SAMPLE_LOST.
+   * - sampler full against SAMPLE_POP
+     - A slot freed by a pop is available to a sample whose first byte comes 150 ns or more after the pop is
+       performed. Closer together, the sample is kept or counted in SAMPLE_LOST, and the order is free.
+   * - SAMPLE_POP against a new entry
+     - Both happen, and SAMPLE_COUNT shows the count after both.
+   * - sampler clear against samples being written
+     - The clear removes the entries counted when it is performed. A sample still being written is kept and
+       appears later. The cleared slots are freed one per core cycle, so after a full sampler is cleared
+       every slot is free again within 12 us. A sample refused less than 100 ns before the clear may be
+       counted in SAMPLE_LOST after it.
    * - watchdog kick against the lapse
      - A kick that reaches the supervisor before the timeout ends restarts it. When both fall in one
        oscillator cycle the order is free, and the box is then either still inline or bypassed until armed.

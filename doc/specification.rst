@@ -255,8 +255,73 @@ a lost decision, so a lost decision never holds the port until later traffic arr
 comes about 2.2 us after the first byte under full load and at least 2 us before the time-out even when the
 frame uses all the queueing that the 4 us bound allows. A decision that arrives after its frame timed out is
 older than the new head frame and is discarded. A dropped or lost frame is skipped in one step by the position
-of its end word (112 ns to the next frame, plus up to 520 ns to copy a meter drop's first 64 bytes to the
-sampler).
+of its end word (112 ns to the next frame). A frame that is sampled is first popped one entry per cycle while
+its first 64 bytes are copied to the sampler (up to 520 ns more), which is never longer than the frame takes on
+the wire. Frames whose decision was lost and that did not time out are not sampled. When the decision of a
+later frame arrives, all the lost frames ahead of it are discarded at once, and copying each of them would
+hold the next forwarded frame past the 4 us bound. Behind a timed-out frame every frame is already later than
+the bound, so a time-out is sampled.
+
+Dropped-header sampler
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sampler keeps the first 64 bytes of frames that the inspected forwarders (ports 0 and 2) discard, so you
+can see what the meter is dropping. It is a FIFO of 1,024 entries that is filled in tx_clk and read by the
+host in core_clk. Every discarded frame except a lost decision without time-out is offered to it with a
+reason code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Reason
+     - Counted in the port counter
+   * - 0
+     - the decision is drop
+     - dropped by the meter
+   * - 1
+     - no decision 6.1 to 6.3 us after the first byte, also when a later frame's decision has come
+     - lost decisions
+   * - 2
+     - the hold buffer filled while the frame was received (also in bypass)
+     - overruns
+
+A sample holds the first min(L, 64) bytes of the frame as stored in the hold buffer, where L counts from the
+destination MAC address through the FCS. For an overrun frame L is the number of bytes stored before the
+buffer filled. A receive reset that flushes the hold buffer during a sample ends the sample with the bytes
+copied so far and sets its cut bit. A discarded frame of which no byte was copied gives no sample and is not
+counted.
+
+Each entry carries the receive port, the reason, the length (1 to 64 valid bytes), the cut bit and a time
+stamp. The time counter counts tx_clk cycles in 32 bits and wraps. It is 0 in the first tx_clk cycle after
+the sampler's reset ends. The stamp is its value in the cycle in which the forwarder hands over the sample's
+first byte, so the difference of two stamps is the exact number of tx_clk cycles between their first bytes.
+
+Entries leave the FIFO in the order of their first bytes, and port 0 comes first when both first bytes fall in
+one cycle. The two ports' samples are written at the same time, so an overlap loses nothing. A sample is kept
+if the sampler is enabled and fewer than 1,024 entries are held or being written when its first byte arrives.
+Otherwise it is counted in LOST, so that, while the sampler is enabled, every offered sample is kept or
+counted exactly once. With one slot left and two first bytes in one cycle, port 0 is kept. A sample that
+begins while the sampler is disabled is neither kept nor counted. The sampler also refuses and counts a first
+byte that arrives while the same port's previous sample is still being written. This cannot happen with the
+forwarder, which spaces samples by at least 10 cycles, while the sampler finishes an entry within 5 cycles of
+its last byte.
+
+The store is 32 EBRs of 1,024 x 18, one per pair of byte lanes, so each EBR holds bytes 2j and 2j+1 of every
+entry. The ninth bit of byte i carries bit i of the metadata: bits 31:0 the time stamp, bits 33:32 the port,
+bits 35:34 the reason, bits 62:56 the length and bit 63 the cut bit. Bits 55:36 are 0. Each port writes every
+other tx_clk cycle, with the address and data of the lane pair that it has just completed. At the end of a
+sample it writes all the remaining lanes in one cycle, because the length and cut bit in lanes 28 to 31 are
+known only then. For that reason bytes 56 to 63 are held in registers until the end. Lanes past the length
+keep unspecified data, which the register file masks to 0. An entry is released to the reader through a
+gray-coded pointer once it and every earlier entry are complete. The host reads the head entry from all 32
+EBRs at once, so the metadata and every data word come from one read address.
+
+The sampler is reset while the transmit domain or the core domain is in reset. Its reset is the AND of both
+domain resets, synchronized into each side, so a reset of either domain empties it, zeroes LOST, restarts the
+time counter and abandons the samples being written. A receive reset of one port cuts only that port's
+current sample. While the sampler is in reset its registers read 0 and ignore writes, and samples that begin
+are neither kept nor counted.
 
 Transmit gap
 ~~~~~~~~~~~~
@@ -720,6 +785,38 @@ Registers are 32 bits wide at 16-bit word addresses. Unlisted addresses read as 
      - METER_CMD
      - W
      - 1 writes the record, 2 reads it into the event FIFO
+   * - 0x0040
+     - SAMPLE_CONTROL
+     - RW
+     - bit 0 enable (reset value 1), writing 1 to bit 1 clears the sampler, bit 1 reads 0
+   * - 0x0041
+     - SAMPLE_COUNT
+     - R
+     - entries held, 0 to 1,024
+   * - 0x0042
+     - SAMPLE_LOST
+     - R
+     - samples not kept, 32 bits and wrapping
+   * - 0x0043
+     - SAMPLE_TIME
+     - R
+     - the sampler's time counter, in tx_clk cycles
+   * - 0x0044
+     - SAMPLE_POP
+     - W
+     - any write removes the head entry
+   * - 0x0045
+     - SAMPLE_INFO
+     - R
+     - head entry, bits 6:0 length, bit 7 cut, bits 9:8 reason, bits 11:10 receive port, bit 31 valid
+   * - 0x0046
+     - SAMPLE_STAMP
+     - R
+     - head entry time stamp
+   * - 0x0050 + k
+     - SAMPLE_DATA
+     - R
+     - head entry bytes 4k to 4k + 3, byte 4k in bits 31:24
    * - 0x0100 + 16 x port + n
      - port counters
      - R
@@ -776,9 +873,10 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
        is ignored, and the next whole frame gets the next frame number.
    * - tx_clk
      - transmit PLL unlocked, tx_clk stopped, or RESET bit 1
-     - Both forwarders, both transmitters and the sampler's write side are reset. Hold buffers, return
-       FIFOs and decision FIFOs are flushed. A frame being sent ends early with TX_CTL low. While the domain
-       is in reset the meter engine drops decisions for both pairs, and the receive side counts overruns.
+     - Both forwarders, both transmitters and the sampler are reset, and the sampler is emptied. Hold
+       buffers, return FIFOs and decision FIFOs are flushed. A frame being sent ends early with TX_CTL low.
+       While the domain is in reset the meter engine drops decisions for both pairs, and the receive side
+       counts overruns.
      - The forwarder starts with the next frame that begins in the hold buffer. Decisions older than it are
        discarded, and frames whose decisions were dropped are dropped and counted as lost decisions.
    * - core_clk
@@ -786,8 +884,9 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
      - Classifiers, walkers, reorder buffers, meter engine, refill walker, register file and commit sequencer
        are reset. Operations in flight are lost. The SRAM controllers finish every write that they accepted,
        with its own data. Table contents in EBR and both SRAMs are kept. Bank 0 becomes active, busy clears,
-       the reuse list and the event FIFO are emptied, and the refill walker restarts at bucket 0. Force bypass
-       and WDOG_TIMEOUT keep their values, and the other registers return to their reset values.
+       the reuse list, the event FIFO and the sampler are emptied, and the refill walker restarts at bucket 0.
+       Force bypass and WDOG_TIMEOUT keep their values, and the other registers return to their reset
+       values.
      - The first descriptor after release is classified with bank 0. Frames whose decisions were lost are
        dropped and counted. You must reload and commit the tables if bank 1 was active.
    * - qspi_sclk

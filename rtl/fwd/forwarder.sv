@@ -38,6 +38,8 @@ module forwarder
   output logic                drop_first,
   output logic                drop_last,
   output logic [7:0]          drop_data,
+  output logic [1:0]          drop_reason,
+  output logic                drop_cut,
 
   // counter events
   output logic                count_sent,
@@ -190,6 +192,8 @@ module forwarder
       drop_first       <= 1'b0;
       drop_last        <= 1'b0;
       drop_data        <= '0;
+      drop_reason      <= DROP_METER;
+      drop_cut         <= 1'b0;
       count_sent       <= 1'b0;
       count_meter_drop <= 1'b0;
       count_lost       <= 1'b0;
@@ -200,6 +204,7 @@ module forwarder
       drop_valid       <= 1'b0;
       drop_first       <= 1'b0;
       drop_last        <= 1'b0;
+      drop_cut         <= 1'b0;
       count_sent       <= 1'b0;
       count_meter_drop <= 1'b0;
       count_lost       <= 1'b0;
@@ -240,8 +245,9 @@ module forwarder
           // In bypass the head's own decision and older ones are still taken and ignored, so
           // the queue holds no stale decision when bypass ends.
           if (head_overrun) begin
-            sampling <= 1'b0;
-            state    <= DISCARD;
+            sampling    <= INSPECT;
+            drop_reason <= DROP_OVERRUN;
+            state       <= DISCARD;
           end else if (dec_present && dec_older) begin
             state <= COMPARE;
           end else if (pass_all) begin
@@ -255,21 +261,26 @@ module forwarder
               state <= WAIT_START;
             end else begin
               sampling         <= 1'b1;
+              drop_reason      <= DROP_METER;
               count_meter_drop <= 1'b1;
               state            <= DISCARD;
             end
           end else if (dec_present || expired) begin
-            // a newer decision or none in time: this frame's decision was lost
-            sampling   <= 1'b0;
-            count_lost <= 1'b1;
-            state      <= DISCARD;
+            // A newer decision or none in time: this frame's decision was lost. Sample only a
+            // timed-out frame. A run of lost decisions is resolved at once when the next decision
+            // comes, and copying each frame would hold the frame behind past the latency bound.
+            sampling    <= expired;
+            drop_reason <= DROP_TIMEOUT;
+            count_lost  <= 1'b1;
+            state       <= DISCARD;
           end
         end
 
         WAIT_START: begin
           if (head_overrun) begin
-            sampling <= 1'b0;
-            state    <= DISCARD;
+            sampling    <= INSPECT;
+            drop_reason <= DROP_OVERRUN;
+            state       <= DISCARD;
           end else if (start_ready && gap_ready) begin
             state <= SEND;
           end
@@ -344,6 +355,7 @@ module forwarder
           drop_first <= hold_index == 7'd0;
           drop_data  <= hold_byte;
           drop_last  <= 1'b1;
+          drop_cut   <= 1'b1;
         end
         sampling   <= 1'b0;
         hold_valid <= 1'b0;

@@ -42,6 +42,8 @@ module pair_datapath
   output logic        drop_first,
   output logic        drop_last,
   output logic [7:0]  drop_data,
+  output logic [1:0]  drop_reason,
+  output logic        drop_cut,
 
   // port counters, core_clk
   input  logic        cnt_port,
@@ -253,6 +255,8 @@ module pair_datapath
     .drop_first       (drop_first),
     .drop_last        (drop_last),
     .drop_data        (drop_data),
+    .drop_reason      (drop_reason),
+    .drop_cut         (drop_cut),
     .count_sent       (prot_sent),
     .count_meter_drop (meter_drop),
     .count_lost       (lost),
@@ -283,6 +287,8 @@ module pair_datapath
     .drop_first       (),
     .drop_last        (),
     .drop_data        (),
+    .drop_reason      (),
+    .drop_cut         (),
     .count_sent       (up_sent),
     .count_meter_drop (),
     .count_lost       (),

@@ -83,7 +83,14 @@ module host_regs
   output logic                      cnt_port,
   output logic [2:0]                cnt_index,
   input  logic [31:0]               cnt_value_a,
-  input  logic [31:0]               cnt_value_b
+  input  logic [31:0]               cnt_value_b,
+
+  // dropped-header sampler
+  output logic [4:0]                sample_read_addr,
+  input  logic [31:0]               sample_rdata,
+  output logic                      sample_write,
+  output logic [4:0]                sample_write_addr,
+  output logic [1:0]                sample_wdata
 );
 
   // request crossing
@@ -128,6 +135,12 @@ module host_regs
   assign sel_l1      = request_addr[15:13] == REG_L1_BASE[15:13];
   assign sel_port    = request_addr[15:6] == REG_PORT_BASE[15:6] && !request_addr[3];
 
+  // sampler window
+  logic sel_sample;
+
+  assign sel_sample       = request_addr[15:5] == REG_SAMPLE_CONTROL[15:5];
+  assign sample_read_addr = request_addr[4:0];
+
   // registers
   logic [31:0]            scratch;
   logic [SRAM_ADDR_W-1:0] trie_addr;
@@ -170,6 +183,8 @@ module host_regs
     read_value = '0;
     if (sel_port) begin
       read_value = request_addr[5] ? cnt_value_b : cnt_value_a;
+    end else if (sel_sample) begin
+      read_value = sample_rdata;
     end else begin
       case (request_addr)
         REG_ID:            read_value = DEVICE_ID;
@@ -237,6 +252,20 @@ module host_regs
       end
     end else if (execute_write) begin
       request_valid <= 1'b0;
+    end
+  end
+
+  // Pass each sampler write on a cycle later, so a write in the first cycle after a core reset
+  // reaches the sampler after its own reset has ended.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_write      <= 1'b0;
+      sample_write_addr <= '0;
+      sample_wdata      <= '0;
+    end else begin
+      sample_write      <= execute_write && sel_sample;
+      sample_write_addr <= request_addr[4:0];
+      sample_wdata      <= request_wdata[1:0];
     end
   end
 

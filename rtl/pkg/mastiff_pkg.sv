@@ -164,6 +164,11 @@ package mastiff_pkg;
   localparam logic [3:0] EVENT_RECORD = 4'h3;
   localparam logic [3:0] EVENT_LOST   = 4'h4;
 
+  // sampler drop reasons
+  localparam logic [1:0] DROP_METER   = 2'd0;
+  localparam logic [1:0] DROP_TIMEOUT = 2'd1;
+  localparam logic [1:0] DROP_OVERRUN = 2'd2;
+
   // register map, 32-bit word addresses
   localparam logic [15:0] REG_ID           = 16'h0000;
   localparam logic [15:0] REG_VERSION      = 16'h0001;
@@ -190,6 +195,14 @@ package mastiff_pkg;
   localparam logic [15:0] REG_METER_W1_LO  = 16'h0033;
   localparam logic [15:0] REG_METER_W1_HI  = 16'h0034;
   localparam logic [15:0] REG_METER_CMD    = 16'h0035;
+  localparam logic [15:0] REG_SAMPLE_CONTROL = 16'h0040;
+  localparam logic [15:0] REG_SAMPLE_COUNT   = 16'h0041;
+  localparam logic [15:0] REG_SAMPLE_LOST    = 16'h0042;
+  localparam logic [15:0] REG_SAMPLE_TIME    = 16'h0043;
+  localparam logic [15:0] REG_SAMPLE_POP     = 16'h0044;
+  localparam logic [15:0] REG_SAMPLE_INFO    = 16'h0045;
+  localparam logic [15:0] REG_SAMPLE_STAMP   = 16'h0046;
+  localparam logic [15:0] REG_SAMPLE_DATA    = 16'h0050;
   localparam logic [15:0] REG_PORT_BASE    = 16'h0100;
   localparam logic [15:0] REG_RULE_BASE    = 16'h1000;
   localparam logic [15:0] REG_PROFILE_BASE = 16'h1100;

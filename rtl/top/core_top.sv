@@ -54,6 +54,13 @@ module core_top (
   input  logic [31:0]               cnt_value_a,
   input  logic [31:0]               cnt_value_b,
 
+  // dropped-header sampler
+  output logic [4:0]                sample_read_addr,
+  input  logic [31:0]               sample_rdata,
+  output logic                      sample_write,
+  output logic [4:0]                sample_write_addr,
+  output logic [1:0]                sample_wdata,
+
   output logic                      event_pending
 );
 
@@ -313,7 +320,12 @@ module core_top (
     .cnt_port            (cnt_port),
     .cnt_index           (cnt_index),
     .cnt_value_a         (cnt_value_a),
-    .cnt_value_b         (cnt_value_b)
+    .cnt_value_b         (cnt_value_b),
+    .sample_read_addr    (sample_read_addr),
+    .sample_rdata        (sample_rdata),
+    .sample_write        (sample_write),
+    .sample_write_addr   (sample_write_addr),
+    .sample_wdata        (sample_wdata)
   );
 
   commit_seq commit (

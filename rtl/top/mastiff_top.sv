@@ -158,8 +158,7 @@ module mastiff_top (
     .reset_toggle (reset_toggle)
   );
 
-  // Frame path. The dropped-header sampler is not built, so the drop outputs are left open.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // frame path
   logic [1:0]  desc_valid;
   logic [1:0]  desc_ready;
   descriptor_t desc_a;
@@ -171,6 +170,13 @@ module mastiff_top (
   logic [2:0]  cnt_index;
   logic [31:0] cnt_value_a;
   logic [31:0] cnt_value_b;
+
+  logic [1:0]      drop_valid;
+  logic [1:0]      drop_first;
+  logic [1:0]      drop_last;
+  logic [1:0][7:0] drop_data;
+  logic [1:0][1:0] drop_reason;
+  logic [1:0]      drop_cut;
 
   pair_datapath #(.PAIR(0)) pair_a (
     .up_rx_clk      (rgmii_rxc[0]),
@@ -196,10 +202,12 @@ module mastiff_top (
     .dec_valid      (dec_valid[0]),
     .dec_ready      (dec_ready[0]),
     .dec            (dec),
-    .drop_valid     (),
-    .drop_first     (),
-    .drop_last      (),
-    .drop_data      (),
+    .drop_valid     (drop_valid[0]),
+    .drop_first     (drop_first[0]),
+    .drop_last      (drop_last[0]),
+    .drop_data      (drop_data[0]),
+    .drop_reason    (drop_reason[0]),
+    .drop_cut       (drop_cut[0]),
     .cnt_port       (cnt_port),
     .cnt_index      (cnt_index),
     .cnt_value      (cnt_value_a)
@@ -229,16 +237,41 @@ module mastiff_top (
     .dec_valid      (dec_valid[1]),
     .dec_ready      (dec_ready[1]),
     .dec            (dec),
-    .drop_valid     (),
-    .drop_first     (),
-    .drop_last      (),
-    .drop_data      (),
+    .drop_valid     (drop_valid[1]),
+    .drop_first     (drop_first[1]),
+    .drop_last      (drop_last[1]),
+    .drop_data      (drop_data[1]),
+    .drop_reason    (drop_reason[1]),
+    .drop_cut       (drop_cut[1]),
     .cnt_port       (cnt_port),
     .cnt_index      (cnt_index),
     .cnt_value      (cnt_value_b)
   );
 
-  /* verilator lint_on PINCONNECTEMPTY */
+  // dropped-header sampler
+  logic [4:0]  sample_read_addr;
+  logic [31:0] sample_rdata;
+  logic        sample_write;
+  logic [4:0]  sample_write_addr;
+  logic [1:0]  sample_wdata;
+
+  header_sampler sampler (
+    .tx_clk          (tx_clk),
+    .tx_rst_n        (tx_rst_n),
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .drop_valid      (drop_valid),
+    .drop_first      (drop_first),
+    .drop_last       (drop_last),
+    .drop_data       (drop_data),
+    .drop_reason     (drop_reason),
+    .drop_cut        (drop_cut),
+    .host_read_addr  (sample_read_addr),
+    .host_rdata      (sample_rdata),
+    .host_write      (sample_write),
+    .host_write_addr (sample_write_addr),
+    .host_wdata      (sample_wdata)
+  );
 
   // Transmit clocks from the 90 degree PLL output, centred in the data eye
   for (genvar port = 0; port < 4; port++) begin : txc_pins
@@ -343,6 +376,11 @@ module mastiff_top (
     .cnt_index           (cnt_index),
     .cnt_value_a         (cnt_value_a),
     .cnt_value_b         (cnt_value_b),
+    .sample_read_addr    (sample_read_addr),
+    .sample_rdata        (sample_rdata),
+    .sample_write        (sample_write),
+    .sample_write_addr   (sample_write_addr),
+    .sample_wdata        (sample_wdata),
     .event_pending       (event_pending)
   );
 

@@ -95,8 +95,9 @@ module frame_tb;
   descriptor_t desc;
   logic        dec_valid = 1'b0;
   decision_t   dec = '0;
-  logic        drop_valid, drop_first, drop_last;
+  logic        drop_valid, drop_first, drop_last, drop_cut;
   logic [7:0]  drop_data;
+  logic [1:0]  drop_reason;
   logic        cnt_port = 1'b0;
   logic [2:0]  cnt_index = '0;
   logic [31:0] cnt_value;
@@ -129,6 +130,8 @@ module frame_tb;
     .drop_first     (drop_first),
     .drop_last      (drop_last),
     .drop_data      (drop_data),
+    .drop_reason    (drop_reason),
+    .drop_cut       (drop_cut),
     .cnt_port       (cnt_port),
     .cnt_index      (cnt_index),
     .cnt_value      (cnt_value)
@@ -325,7 +328,10 @@ module frame_tb;
   int descriptor_expect[$], descriptor_kind[$];
   int prot_expect[$], prot_kind[$];
   int up_expect[$], up_kind[$];
-  int sample_expect[$];
+  // Samples expected in order, each with its allowed reason codes. A MAY frame's sample can be
+  // absent, and it can be short when the frame was flushed or overran. A frame that loses its
+  // decision is sampled only when it timed out.
+  int sample_expect[$], sample_kind[$], sample_reasons[$];
   int decision_cut[MAX_FRAMES];
 
   int up_numbers = 0;
@@ -685,7 +691,18 @@ module frame_tb;
   // sampler monitor
   logic [7:0] sample [64];
   int sample_length = 0;
+  int sample_reason = 0;
   bit sample_open = 1'b0;
+
+  function automatic bit sample_fits(input int id, input int kind, input int reasons, input bit cut);
+    int full;
+    bit same;
+    full = frame_length[id] < 64 ? frame_length[id] : 64;
+    same = reasons[sample_reason] && sample_length <= full;
+    for (int i = 0; i < sample_length && i < 64; i++) same &= sample[i] == frame_byte(id, i);
+    if (kind == MUST) return same && !cut && sample_length == full;
+    return same && (sample_length == full || cut || sample_reason == int'(DROP_OVERRUN));
+  endfunction
 
   always @(posedge tx_clk) begin
     if (drop_valid) begin
@@ -693,27 +710,41 @@ module frame_tb;
         check(!sample_open, "sampler frame started before the last one ended");
         sample_open   = 1'b1;
         sample_length = 0;
+        sample_reason = int'(drop_reason);
       end
       if (sample_length < 64) sample[sample_length] = drop_data;
       sample_length++;
       if (drop_last) begin
         int id;
-        bit same;
+        bit matched;
         sample_open = 1'b0;
-        if (sample_expect.size() == 0) begin
-          check(1'b0, "unexpected sampler frame");
-        end else begin
-          id = sample_expect.pop_front();
-          same = sample_length == (frame_length[id] < 64 ? frame_length[id] : 64);
-          for (int i = 0; i < sample_length && i < 64; i++) same &= sample[i] == frame_byte(id, i);
-          check(same, $sformatf("sampler bytes of frame %0d (%0d bytes of %0d)", id, sample_length,
-                                frame_length[id]));
-          if (!same) for (int i = 0; i < sample_length && i < 64; i++)
-            $display("  %0d: %h %h", i, sample[i], frame_byte(id, i));
+        matched = 1'b0;
+        while (!matched && sample_expect.size() > 0) begin
+          id = sample_expect[0];
+          if (sample_fits(id, sample_kind[0], sample_reasons[0], drop_cut)) begin
+            matched = 1'b1;
+            check(1'b1, $sformatf("sampler bytes of frame %0d", id));
+          end else if (sample_kind[0] == MUST) begin
+            matched = 1'b1;
+            check(1'b0, $sformatf("sampler bytes of frame %0d (%0d bytes of %0d, reason %0d, cut %0d)", id,
+                                  sample_length, frame_length[id], sample_reason, drop_cut));
+            for (int i = 0; i < sample_length && i < 64; i++)
+              if (sample[i] != frame_byte(id, i)) $display("  %0d: %h %h", i, sample[i], frame_byte(id, i));
+          end
+          void'(sample_expect.pop_front());
+          void'(sample_kind.pop_front());
+          void'(sample_reasons.pop_front());
         end
+        if (!matched) check(1'b0, $sformatf("unexpected sampler frame, reason %0d", sample_reason));
       end
     end
   end
+
+  task automatic expect_sample(input int id, input int kind, input int reasons);
+    sample_expect.push_back(id);
+    sample_kind.push_back(kind);
+    sample_reasons.push_back(reasons);
+  endtask
 
   // scenario building
   bit latency_bound = 1'b0;
@@ -737,15 +768,19 @@ module frame_tb;
     tally[0][0]++;
     tally[0][1] += received_length(id);
     if (frame_damaged(id)) tally[0][2]++;
-    if (kind != MUST) return;
+    if (kind != MUST) begin
+      expect_sample(id, kind, (1 << DROP_METER) | (1 << DROP_TIMEOUT) | (1 << DROP_OVERRUN));
+      return;
+    end
     if (bypass || frame_plan[id] == PLAN_FORWARD) begin
       prot_expect.push_back(id);
       prot_kind.push_back(MUST);
       if (!bypass && decision_cut[id] != 0 && received_length(id) > decision_cut[id]) tally[0][7]++;
     end else if (frame_plan[id] == PLAN_DROP) begin
-      sample_expect.push_back(id);
+      expect_sample(id, MUST, 1 << DROP_METER);
       tally[0][4]++;
     end else begin
+      expect_sample(id, MAY_LOST, 1 << DROP_TIMEOUT);
       tally[0][5]++;
     end
   endtask
@@ -895,6 +930,8 @@ module frame_tb;
     id = random_ipv4_frame(length, plan);
     frame_delay[id] = delay;
     add_up_frame(id, MUST);
+    // a lone frame always times out, so its sample must come
+    sample_kind[sample_kind.size() - 1] = MUST;
     wait_quiet(delay / 1000 + 10);
     written = frame_in_time[id] + 64_000.0;
     check(lost_times.size() == 1, $sformatf("frame %0d of %0d bytes: %0d lost decisions counted, expected 1", id,
@@ -947,6 +984,11 @@ module frame_tb;
                                                                      up_kind.pop_front());
     check(prot_expect.size() == 0, $sformatf("%0d frames never left the protected port", prot_expect.size()));
     check(up_expect.size() == 0, $sformatf("%0d frames never left the upstream port", up_expect.size()));
+    while (sample_expect.size() > 0 && sample_kind[0] != MUST) begin
+      void'(sample_expect.pop_front());
+      void'(sample_kind.pop_front());
+      void'(sample_reasons.pop_front());
+    end
     check(sample_expect.size() == 0, $sformatf("%0d dropped frames never reached the sampler",
                                                 sample_expect.size()));
     while (descriptor_expect.size() > 0 && descriptor_kind[0] != MUST) begin
