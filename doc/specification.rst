@@ -971,12 +971,13 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
    * - core_clk
      - core PLL unlocked, core_clk stopped, or RESET bit 0
      - Classifiers, walkers, reorder buffers, meter engine, refill walker, register file and commit sequencer
-       are reset. Operations in flight are lost. When the reset ends, each SRAM controller writes its last 4
+       are reset. Operations in flight are lost, and a record write that the reset splits leaves word 0 new
+       and word 1 old (a known issue). When the reset ends, each SRAM controller writes its last 4
        accepted writes again, in order, so every SRAM word holds the data of the last write to it that the
        controller accepted, also after a stop of the SRAM clock (below). Table contents in EBR and both SRAMs
-       are kept. Bank 0 becomes active, busy clears, the reuse list, the event FIFO and the sampler are emptied, and the
-       refill walker restarts at bucket 0. Force bypass and WDOG_TIMEOUT keep their values, and the other
-       registers return to their reset values.
+       are kept. Bank 0 becomes active, busy clears, the reuse list, the event FIFO and the sampler are
+       emptied, and the refill walker restarts at bucket 0. Force bypass and WDOG_TIMEOUT keep their values,
+       and the other registers return to their reset values.
      - The rest of the core domain leaves reset 16 core cycles after the SRAM controllers. The first
        descriptor after that is classified with bank 0. Frames whose decisions were lost are dropped and
        counted. You must reload and commit the tables if bank 1 was active.

@@ -3,7 +3,7 @@
 # Tile columns run from 0 (left I/O) to 126 (right I/O), rows from 0 (top I/O) to 95 (bottom I/O). The top
 # region takes in EBR row 22 for the sampler.
 REGIONS = [
-    ("top", (1, 1, 125, 23), ("pair_a.", "pair_b.")),
+    ("top", (1, 1, 125, 23), ("pair_a.", "pair_b.", "sampler.")),
     ("left", (1, 24, 66, 94), ("core.lookup.", "trie_sram.")),
     ("right", (67, 24, 125, 94), ("core.meter.", "core.refill.", "meter_sram.")),
 ]
