@@ -221,6 +221,10 @@ module tb_top;
     if (pll_fail_core && pll_stop_core && plant != "lost_sram_edge") begin
       @(posedge dut.core_clk);
       #(1000);
+    end else if (pll_fail_core && pll_stop_core) begin
+      // planted: stop just after an SRAM clock edge, so that none is lost
+      @(posedge dut.sram_clk);
+      #(1000);
     end
     dut.clock_gen.core_pll.sim_stop = pll_fail_core && pll_stop_core;
   end
