@@ -117,10 +117,29 @@ dump late, never early. A write that the meter engine computed but had not issue
 and never written, and a write whose address was on the pins at a lost SRAM clock edge reaches the SRAM only as
 a replayed write. The model check accepts the next few refills after the end of the log for that reason.
 
-The host script format has one command beyond the exchange format, ``ABORT <W|R> <addr> <phase> [data]``. It
-raises CS_N in the middle of the command (after 1 SCLK cycle), address (4), dummy (10, reads only) or data phase
-(10 for a write, 18 for a read). An aborted write must change nothing and an aborted read of EVENT_HI must not
-pop, which the next ``R`` or ``EVENTS`` line shows.
+The host script format has three commands beyond the exchange format:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Action
+   * - ``ABORT <W|R> <addr> <phase> [data]``
+     - Raises CS_N in the middle of the command (after 1 SCLK cycle), address (4), dummy (10, reads only) or data
+       phase (10 for a write, 18 for a read). An aborted write must change nothing and an aborted read of EVENT_HI
+       must not pop, which the next ``R`` or ``EVENTS`` line shows.
+   * - ``RB <addr> <count>``
+     - Reads ``count`` words in one burst and logs each of them in ``host.log`` without comparing it.
+   * - ``SYNC_RESET <core|tx> <ps>``
+     - Waits until the reset of the named domain starts, then the given time. A case uses it to place the next
+       access on a chosen core cycle near the end of the reset.
+
+The testbench also writes ``sampler.log`` in an RTL run. It holds every sample that the two inspected forwarders
+hand to the sampler (port, reason, CUT, the time and transmit cycle of the first byte, the cycle of the last
+byte and the bytes), every start and release of the sampler reset (transmit or core reset) with its transmit
+cycle, every write that reaches the sampler, and the total of transmit cycles at the end. The transmit cycle count
+is the number of ``tx_clk`` edges since time 0, counted by the bench.
 
 A case file can also name requirements of the testbench in ``bench`` lines, which the model copies into
 ``case.txt`` and otherwise ignores. An unknown ``bench`` line stops the run.
@@ -208,12 +227,55 @@ pins show, and it writes one line per check into ``summary.txt``.
      - A case with ``bench = lost_sram_edge`` must lose at least one SRAM clock edge at a core PLL stop. The
        testbench counts the rising edges of ``core_clk`` and of the SRAM clock (RTL only) and takes the
        difference right after each SRAM clock edge. The line also gives the number of replayed writes.
+   * - ``sampler_reset_access``
+     - Every read of the sampler window that the register file takes while the sampler's core side is in reset
+       returns 0, and every read in the 4 core cycles after the first one out of reset returns the reset values
+       (SAMPLE_CONTROL = 1, 0 for every other register but SAMPLE_TIME). In the first cycle out of reset the
+       interface leaves the outcome open, so 0 is also accepted there. The line counts the reads taken in that
+       first cycle and how many of them returned 0. A read's cycle is the one in which the register file takes
+       the value, and the register file's prefetches of the next addresses count as reads.
 
 A run that hits the time-out writes ``FAIL timeout``.
 
 When a case stops the core PLL, the testbench sets the stop 1 ns after the next ``core_clk`` edge, so the SRAM
 clock edge that belongs to that ``core_clk`` edge is always lost. That is the worst case for the SRAM writes in
 flight, and a stop at a random time would miss it one time in four.
+
+Sampler checks
+--------------
+
+The model checks ``sampler.log`` and the sampler reads of ``host.log`` in every RTL run, in two groups. The
+``sample_stream`` group checks what the forwarders offer:
+
+- Every sample carries the tag of a frame of its port, and its bytes are the first min(L, 64) bytes of that frame.
+- A sample with reason 0 (meter drop) belongs to a frame that the model drops. Reasons 1 (time-out) and 2
+  (overrun) and CUT are allowed only in a case with a reset or an RXC stop, because the model cannot predict
+  them. Reason 3 is never allowed.
+- Each forwarder's count of meter drops equals its number of reason 0 samples (in a case with a reset it may be
+  higher, because a transmit reset abandons the sample being handed over), and its count of lost decisions is
+  at least its number of reason 1 samples (a lost decision without a time-out is not sampled).
+- Each port's samples come in frame order, and every frame that the model drops is offered exactly once. In a
+  case with a reset or an RXC stop, missing samples are counted and allowed.
+
+The ``sampler`` group predicts the FIFO from these samples and compares what the host reads:
+
+- The samples are ordered by the transmit cycle of the first byte, port 0 first in a tie. From each release of the
+  sampler reset (or each CLEAR), the first 1,024 samples taken while enabled are entries, and every later one counts
+  in LOST. A sample within 4 cycles of the release, within 100 ns of an enable change or within 12 us after a
+  CLEAR may go either way, and the entry reads decide.
+- Every entry read (SAMPLE_INFO, SAMPLE_STAMP and SAMPLE_DATA0 to 15) must equal the predicted head entry field for
+  field and byte for byte. Reads after the last entry must return 0.
+- Stamps are checked against the bench's transmit cycle count. The offset between the two is fixed by the first
+  entry after each release and must be 2 or 3 cycles, because the transmit side of the sampler leaves reset 2
+  cycles after the release (3 when a core reset ends last, across the clocks). Every later entry must have exactly
+  the same offset, so every difference of two stamps equals the difference of the cycles of their first bytes.
+- SAMPLE_COUNT and SAMPLE_LOST reads must lie between the counts of samples complete and visible before the read
+  and of samples started before it. SAMPLE_TIME must lie within 16 cycles below the transmit cycle count at the
+  read, and at or above the stamp of every entry already kept.
+- A case that uses ``SYNC_RESET`` must have at least one read in the first cycle after the sampler reset
+  (``sampler_reset_access``).
+
+The check does not model a POP or an entry read while samples still arrive. It fails such a case instead.
 
 Test cases
 ----------
@@ -317,6 +379,72 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
    * - ``full``
      - 256K prefixes per trie at full line rate for more than one refill pass, outside CI.
      - DR-7
+   * - ``sampler_flood``
+     - Both inspected ports flood one prefix at line rate, so about 9 frames in 10 are meter drops. Nine transmit
+       resets each place a SAMPLE_CONTROL read on a different core cycle around the end of the sampler reset.
+       After the last reset the sampler fills past 1,024 entries and counts LOST. When the traffic has ended the
+       host reads SAMPLE_INFO and SAMPLE_STAMP of 1,030 heads, and the data of the first and last 16, popping each.
+     -
+   * - ``sampler_full``
+     - The same traffic and resets, with the data of every entry read back, outside CI.
+     -
+   * - ``host_flood``
+     - Two commits during a line-rate flood write trie words and new records back to back, polling STATUS bit 15
+       before every METER_CMD. The host then reads back every trie word and record that each commit wrote. Every
+       word must equal the model's, every record read must equal the model's record, and STATUS bit 13 must stay 0.
+     -
+   * - ``host_refused``
+     - The host fills the reuse list with 16 unused buckets during traffic and writes a 17th without polling.
+       STATUS bits 13 and 16 must be set, the next commit must re-initialize exactly the 16 buckets, and a
+       second commit must find nothing pending.
+     -
+
+Sampler unit testbench
+----------------------
+
+``tb/unit/sampler/run.sh [all|icarus|verilator|mutant]`` drives ``header_sampler`` alone, with a 125 MHz transmit
+clock and a 90 MHz core clock. Samples enter a byte per transmit cycle on each port, as a forwarder hands them over.
+Register accesses are made as the register file makes them: the address is held for four core cycles and the
+value taken at the fourth edge, and a write strobe lasts one core cycle. Every read of an entry is compared with
+the expected head field by field (INFO, STAMP, DATA0 to DATA15). Stamps are compared with the bench's transmit
+cycle count at each first byte, with one offset per reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Expected outcome
+   * - both ports in the same cycle
+     - Both kept, port 0 first, with the same stamp.
+   * - short frames, reasons and CUT
+     - Lengths 1 to 5, 13, 60, 63, 64 and 100 give lengths 1 to 64, and all four values of the reason field
+       pass through. Bytes past the length read 0.
+   * - a long sample and a later short one
+     - The short sample of the other port waits and leaves second.
+   * - POP on an empty FIFO
+     - Ignored. COUNT, INFO, STAMP and DATA stay 0 and the next samples are kept in order.
+   * - disable and enable
+     - Samples while disabled are neither kept nor counted. A sample that started before the disable is kept.
+   * - full with one free slot
+     - Both ports in one cycle: port 0 kept, port 2 counted in LOST. Later samples are counted. A POP frees a slot
+       for a sample 150 ns later. All 1,024 entries are then read back, and CLEAR empties the FIFO and zeroes
+       LOST.
+   * - fill all 1,024 slots
+     - Every entry is read back and popped. LOST keeps its count.
+   * - transmit reset, core reset
+     - With the FIFO full, LOST at 1 and a sample in flight, each reset empties the sampler, zeroes LOST,
+       enables it and restarts TIME. A sample during the reset is neither kept nor counted. After a transmit
+       reset, TIME is 0 two or three transmit cycles after the release.
+   * - accesses in each cycle after a reset
+     - For each of the 8 core cycles from the one in which the reset rises, one trial reads SAMPLE_CONTROL and
+       another writes 0 to it (a disable). Once a write is applied, every later one must be, and once a read
+       returns 1, every later one must. The first applied write must be in cycle 2 (3 allowed after a transmit
+       reset). Reads must return 1 from that cycle or the next, and the run prints which.
+
+``all`` runs Icarus, Verilator and three broken copies of the sampler in Verilator. Each copy must fail more checks
+than the sampler itself: port 2 kept instead of port 0 at the last slot, refusals of port 2 not counted in LOST,
+and a POP that acts on an empty FIFO. CI runs the Verilator step.
 
 Model self-tests
 ----------------
@@ -535,6 +663,22 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
      - 1.85 / 1.90
      - 135,907 passed
      - EVENT_COUNT 3,784 before the commit, busy clear 2.4 us after the COMMIT write, 3,784 DRAIN words, no LOST word; 299 s
+   * - ``sampler_flood``
+     - pass
+     - 1.01 / 1.02
+     - 91,088 passed
+     - after the last reset 1,340 samples, 1,024 entries compared, 316 in LOST, stamps 2 cycles behind the
+       release; 9 timed reads, 2 in the first cycle after the reset (both returned 0); 200 s
+   * - ``host_flood``
+     - pass
+     - 1.51 / 1.49
+     - 45,373 passed
+     - 33 trie words and 30 records read back during the flood, STATUS bit 13 never set
+   * - ``host_refused``
+     - pass
+     - 1.79 / 1.78
+     - 14,211 passed
+     - the 17th REUSE refused, 16 buckets re-initialized, nothing at the second commit
 
 Every other case reported 0 failed in the model check and a ``PASS`` on every testbench line. ``reset_qspi`` had
 failed one check on an earlier meter engine, where one refill operation left 13 cycles late while both
@@ -554,6 +698,19 @@ CI cases took 287 s four at a time, and ``drain_reserve`` takes about 6 minutes,
      - every test fails (SRAM 9 in Icarus and 8 in Verilator, PHY 15, quad-SPI 3 failures)
    * - Planted faults in the testbench checks
      - all eleven caught, and ``lost_sram_edge`` caught when it was added (run alone)
+   * - Sampler unit testbench, Verilator
+     - 5,002 passed, 0 failed. A read in the first cycle after a core or transmit reset returned 0 and writes
+       were applied from cycle 2
+   * - Sampler unit testbench, broken copies
+     - all three detected (5, 4 and 2,132 failures against 0)
+   * - Sampler unit testbench, Icarus
+     - not run, the sampler does not build in Icarus 13 (see Known issues)
+   * - Planted faults in the sampler and host checks, each in a copy of the design
+     - all caught: a stamp one cycle late on port 2 (``sampler``), refusals of port 2 not counted (``sampler``,
+       LOST read), byte 20 of every sample flipped in the forwarder (``sample_stream``), sampler read data reset
+       to 1 (``sampler_reset_access``), TRIE_ADDR stepping by 2 (``host_script``, 34 read-back mismatches in
+       ``host_flood``) and a REUSE accepted on a full list (``host``, a re-initialization not issued in
+       ``host_refused``)
    * - Line coverage, the first 15 CI cases
      - 97.2% of 1,963 RTL line points (target 90%), lowest file ``supervisor.sv`` at 90.9%, every case passing
    * - Netlist smoke run, ``vlan_padded`` in Verilator
@@ -587,6 +744,17 @@ Known issues
   per pass.
 - ``watchdog_lapse`` lets the checker accept any frame sent in bypass, so frames that the meter dropped before
   the lapse are not checked against their decisions.
+- ``header_sampler.sv`` does not build in Icarus 13, which stops at the byte store into ``tail`` with a variable
+  index ("Array index expressions must be constant here"). The sampler unit testbench in Icarus and every
+  top-level Icarus run, the four-state run among them, therefore fail at the build.
+- The interface leaves open what a sampler read returns in the first cycle after the sampler leaves reset (after
+  a transmit reset it asks you to wait 50 ns). The sampler returns 0 in that cycle and its reset values from the
+  next, so ``sampler_reset_access`` and the unit testbench accept either value in that one cycle.
+- The sampler checks cannot predict time-outs, overruns and CUT, so they allow them, and missing samples, in a
+  case with a reset or an RXC stop without bounding their number. They do not model a POP or an entry read
+  while samples arrive, and no case writes to the sampler in the first cycle after a core reset at the top
+  level (the unit testbench does).
+- ``sampler_full`` reads back the data of every entry and runs in ``make full``.
 - The PHY models ignore ``phy_rst_n``.
 - The SRAM bus contention check takes the controller's drive enables from the RTL hierarchy, so a netlist run
   does not check contention.

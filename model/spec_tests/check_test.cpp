@@ -241,6 +241,20 @@ void write_results(const std::string& folder, const Results& results) {
   if (results.read_record) log += "7000 3 0 0 1 1 5 0 0 0 0 " + packed({0, 4, 2}) + " " + empty + "\n";
   write_file(folder + "/meter.log", log);
 
+  // The sampler is offered the first 64 bytes of each frame that the decision drops
+  std::string samples = "release 0 0\n";
+  for (int i = 0; i < 4; i++) {
+    if (results.forward[i]) continue;
+    const Bytes& frame = frames[size_t(i)];
+    size_t length = std::min(frame.size(), size_t(64));
+    uint64_t cycle = (kFirstFrameTime + uint64_t(i) * kFrameSpacing) / 8000 + 125;
+    samples += "drop 0 0 0 " + std::to_string(cycle * 8000) + " " + std::to_string(cycle) + " " +
+               std::to_string(cycle + length - 1) + " " + std::to_string(length) + " " +
+               to_hex(Bytes(frame.begin(), frame.begin() + long(length))) + "\n";
+  }
+  samples += "clock 1000000 8000000000\n";
+  write_file(folder + "/sampler.log", samples);
+
   // Final record of bucket 5 at words 10 and 11
   write_file(folder + "/meter_final.hex", final_words + "0000a " + spec::hex(uint64_t(results.final_hits) << 19, 9) +
                                               "\n0000b " + spec::hex(uint64_t(results.final_drops) << 19, 9) + "\n");

@@ -14,6 +14,7 @@
 #include "compiler.h"
 #include "frame.h"
 #include "meter.h"
+#include "sampler.h"
 #include "tables.h"
 #include "trie.h"
 
@@ -111,6 +112,7 @@ class Checker {
     check_final_memory();
     check_events();
     check_summary();
+    check_samples();
     for (const auto& group : tally_.groups)
       out_ << "check " << group.first << ": " << group.second.first << " passed, " << group.second.second
            << " failed\n";
@@ -311,11 +313,20 @@ class Checker {
     std::ifstream in;
     if (!open(stimulus_ + "/host.txt", in, "stimulus")) return;
     std::string line;
+    bool refused = false;
     while (std::getline(in, line)) {
       auto words = words_of(line);
+      if (refused_marker(words)) {
+        refused = true;
+        continue;
+      }
       if (words.empty() || words[0][0] == '#') continue;
       const std::string& command = words[0];
       if (command == "RXSTOP" || command == "PLLFAIL") lossy_ = true;
+      if (refused && command == "W") {
+        refused = false;
+        continue;
+      }
       if (command == "PLLFAIL") bypass_allowed_ = true;
       if (command == "PLLFAIL" && words.size() >= 2 && words[1] == "core") core_reset_activation(banks, trie, active);
       if (command != "W" && command != "WB") continue;
@@ -1392,6 +1403,27 @@ class Checker {
     char text[24];
     std::snprintf(text, sizeof text, "%09llx", (unsigned long long)value);
     return text;
+  }
+
+  // A script line "# refused" says that the next W line is an operation write that the
+  // device must refuse, so the replay leaves it out.
+  static bool refused_marker(const std::vector<std::string>& words) {
+    return words.size() == 2 && words[0] == "#" && words[1] == "refused";
+  }
+
+  // Sampler streams and entries
+  void check_samples() {
+    SamplerInputs inputs;
+    for (size_t side = 0; side < 2; ++side) {
+      for (const auto& frame : rx_[2 * side]) inputs.frames[side].push_back(frame.bytes);
+      inputs.decisions[side] = decisions_[side];
+    }
+    inputs.lossy = lossy_;
+    check_sampler(stimulus_, results_, inputs,
+                  [this](bool good, const std::string& group, const std::string& message) {
+                    tally_.expect(good, group, message);
+                  },
+                  out_);
   }
 
   void check_summary() {

@@ -18,6 +18,8 @@
 #include "compiler.h"
 #include "frame.h"
 #include "lists.h"
+#include "readback.h"
+#include "sampler.h"
 
 namespace mastiff {
 
@@ -204,6 +206,7 @@ struct Generator {
   double traffic_start_us = 0;
   std::vector<std::pair<double, int>> switches = {{0.0, 1}};   // time and the version hit frames aim at
   std::array<double, 4> port_bytes{};
+  CommitPlan last_plan;
 
   int version_at(double time_us) const {
     int version = 1;
@@ -284,6 +287,7 @@ struct Generator {
 
   void stage_and_commit(const TableSet& next, bool setup) {
     CommitPlan plan = compiler.stage(next);
+    last_plan = plan;
     host.comment("stage version " + std::to_string(versions.size()) + ": " + std::to_string(plan.trie_writes.size()) +
                  " trie words, " + std::to_string(plan.table_writes.size()) + " table words, " +
                  std::to_string(plan.meter_writes.size()) + " new buckets, " + std::to_string(plan.reuse.size()) +
@@ -728,7 +732,7 @@ void generate(const CaseFile& file, const std::string& out_dir, std::ostream& lo
       gen.host.meter_command(2);
     } else if (verb == "raw") {
       gen.host.lines.push_back(action.command.substr(4));
-    } else {
+    } else if (!sampler_command(gen.host, words) && !readback_command(gen.host, words, gen.last_plan)) {
       throw std::runtime_error("at: unknown command " + verb);
     }
   }

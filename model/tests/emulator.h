@@ -61,6 +61,7 @@ class Emulator {
   std::array<std::vector<int>, 4> errors_;
   std::array<std::vector<double>, 4> starts_;
   std::array<std::vector<Sent>, 4> sent_;
+  std::ostringstream sampler_log_;
   std::array<Bank, 2> banks_{};
   int active_ = 0;
   std::array<TrieImage, 2> tries_;
@@ -194,7 +195,8 @@ class Emulator {
       for (const auto& write : last_write_)
         if (write.first != ~0u) records_[write.first] = write.second;
     }
-    if (address == kRegReuse) reuse_.push_back(data & 0x7FFFF);
+    // the list holds 16 buckets, and a write to a full list is refused
+    if (address == kRegReuse && reuse_.size() < 16) reuse_.push_back(data & 0x7FFFF);
     if (address == kRegCommit && (data & 1)) {
       active_ = 1 - active_;
       for (uint32_t bucket : reuse_) {
@@ -300,9 +302,18 @@ class Emulator {
     for (int t = 0; t < 2; ++t)
       if (hit[t]) written[t] = records_[bucket[t]];
     if (count) log_op(start + 0.6, kOpPacket, port / 2, descriptor.frame_no, epoch, hit, bucket, descriptor.charge_len, forward, written);
+    if (count && !forward) offer_sample(port, bytes, start + 1.0);
     if (forward && !near_reset(start + 1.0, 2))
       sent_[size_t(port ^ 1)].push_back(
           {uint64_t((start + 1.0) * 1e6), forwarded_frame(bytes, descriptor.cut_len, errors_[size_t(port)][index] >= 0)});
+  }
+
+  // A dropped frame's first 64 bytes go to the sampler a byte per 8 ns transmit cycle
+  void offer_sample(int port, const Bytes& bytes, double time_us) {
+    size_t length = std::min(bytes.size(), size_t(64));
+    int64_t cycle = int64_t(time_us * 125.0);
+    sampler_log_ << "drop " << port << " 0 0 " << cycle * 8000 << " " << cycle << " " << cycle + int64_t(length) - 1
+                 << " " << length << " " << to_hex(Bytes(bytes.begin(), bytes.begin() + long(length))) << "\n";
   }
 
   void schedule_refills() {
@@ -353,6 +364,8 @@ class Emulator {
                     (unsigned long long)entry.second.word1());
       final_image << text;
     }
+    open("sampler.log") << "release 0 0\n" << sampler_log_.str() << "clock " << int64_t(end_us_ * 125.0) << " "
+                        << int64_t(end_us_ * 125.0) * 8000 << "\n";
     open("host.log");
     open("summary.txt") << "PASS emulated device\n";
   }

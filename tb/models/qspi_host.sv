@@ -15,6 +15,7 @@ module qspi_host #(
   input  logic [127:0] frames_started,
   input  logic [3:0]   rx_done,
   input  longint       last_tx_activity,
+  input  logic [1:0]   domain_reset_n,
   output logic [3:0]   rxstop_toggle,
   output logic [31:0]  rxstop_us,
   output logic         pll_fail_tx,
@@ -256,6 +257,12 @@ module qspi_host #(
       if (((read_buffer[0] ^ value) & mask) != 0)
         fail($sformatf("R %04x read %08x, expected %08x mask %08x", address, read_buffer[0], value, mask));
 
+    end else if (first == "RB" && word_count == 3) begin
+      address = hex_word(1);
+      count   = decimal_word(2);
+      if (count < 1 || count > MAX_WORDS) fail($sformatf("bad RB line: %s", line));
+      else read_words(address, count);
+
     end else if (first == "POLL" && word_count == 5) begin
       address = hex_word(1);
       mask    = hex_word(2);
@@ -274,6 +281,21 @@ module qspi_host #(
     end else if (first == "WAIT_US" && word_count == 2) begin
       $display("%0t ps: host WAIT_US %s", $time, word[1]);
       #(longint'(decimal_word(1)) * 1000000);
+
+    end else if (first == "SYNC_RESET" && word_count == 3) begin
+      // Wait for the named domain's reset to start, then the given time in picoseconds, so that
+      // the next access can be placed at a chosen cycle near the end of the reset.
+      word1 = word[1];
+      $display("%0t ps: host SYNC_RESET %s then %s ps", $time, word[1], word[2]);
+      if (word1 == "core") port = 0;
+      else if (word1 == "tx") port = 1;
+      else port = -1;
+      if (port < 0) begin
+        fail($sformatf("bad SYNC_RESET line: %s", line));
+      end else begin
+        while (domain_reset_n[port] !== 1'b0) @(domain_reset_n);
+        #(longint'(decimal_word(2)));
+      end
 
     end else if (first == "WAIT_FRAMES" && word_count == 3) begin
       port  = decimal_word(1);

@@ -200,8 +200,16 @@ module tb_top;
       if (tx_activity[port] > last_tx_activity) last_tx_activity = tx_activity[port];
   end
 
+  // Domain resets for SYNC_RESET, which the netlist does not name
+  logic [1:0] domain_reset_n;
+`ifdef NETLIST
+  assign domain_reset_n = 2'b11;
+`else
+  assign domain_reset_n = {dut.tx_rst_n, dut.core_rst_n};
+`endif
+
   qspi_host host (
-    .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io),
+    .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io(qspi_io), .domain_reset_n,
     .frames_started({frames_started[3], frames_started[2], frames_started[1], frames_started[0]}),
     .rx_done, .last_tx_activity, .rxstop_toggle, .rxstop_us, .pll_fail_tx, .pll_fail_core, .pll_stop_tx, .pll_stop_core,
     .failures(host_failures), .reads(host_reads), .disturbed_until, .finished(host_finished)
@@ -296,6 +304,130 @@ module tb_top;
       replayed_writes = replayed_writes + 1;
     if (dut.trie_sram.request_valid === 1'b1 && dut.trie_sram.request_replay === 1'b1)
       trie_replays = trie_replays + 1;
+  end
+`endif
+
+  // Sampler inputs, resets and host writes, for the model's sampler check
+  int     sampler_fd = 0;
+  longint tx_cycle = 0;
+  logic   sampler_reset_seen = 1'b1;
+
+`ifndef NETLIST
+  logic [7:0]  drop_bytes [0:1][0:63];
+  int          drop_count [0:1];
+  longint      drop_first_ps [0:1];
+  longint      drop_first_cycle [0:1];
+  logic [1:0]  drop_reason [0:1];
+
+  task automatic drop_byte(input int source, input logic first, input logic last, input logic [7:0] data,
+                           input logic [1:0] reason, input logic cut);
+    string text;
+    if (first) begin
+      drop_count[source]       = 0;
+      drop_first_ps[source]    = $time;
+      drop_first_cycle[source] = tx_cycle;
+      drop_reason[source]      = reason;
+    end
+    if (drop_count[source] < 64) drop_bytes[source][drop_count[source]] = data;
+    drop_count[source]++;
+    if (last && sampler_fd != 0) begin
+      text = "";
+      for (int i = 0; i < drop_count[source] && i < 64; i++) text = {text, $sformatf("%02x", drop_bytes[source][i])};
+      $fdisplay(sampler_fd, "drop %0d %0d %0d %0d %0d %0d %0d %s", 2 * source, drop_reason[source], cut,
+                drop_first_ps[source], drop_first_cycle[source], tx_cycle, drop_count[source], text);
+    end
+  endtask
+
+  // Sample both drop streams and the sampler reset in the middle of each transmit cycle, where
+  // every register output is settled
+  always @(posedge dut.tx_clk) tx_cycle = tx_cycle + 1;
+
+  // Count the forwarders' meter drops and lost decisions, to compare with their samples
+  int forwarder_meter_drops [0:1];
+  int forwarder_lost [0:1];
+
+  initial begin
+    forwarder_meter_drops = '{0, 0};
+    forwarder_lost        = '{0, 0};
+  end
+
+  always @(negedge dut.tx_clk) begin
+    if (dut.pair_a.inspect_forwarder.count_meter_drop === 1'b1) forwarder_meter_drops[0]++;
+    if (dut.pair_b.inspect_forwarder.count_meter_drop === 1'b1) forwarder_meter_drops[1]++;
+    if (dut.pair_a.inspect_forwarder.count_lost === 1'b1) forwarder_lost[0]++;
+    if (dut.pair_b.inspect_forwarder.count_lost === 1'b1) forwarder_lost[1]++;
+    if (dut.pair_a.drop_valid === 1'b1)
+      drop_byte(0, dut.pair_a.drop_first, dut.pair_a.drop_last, dut.pair_a.drop_data, dut.pair_a.drop_reason,
+                dut.pair_a.drop_cut);
+    if (dut.pair_b.drop_valid === 1'b1)
+      drop_byte(1, dut.pair_b.drop_first, dut.pair_b.drop_last, dut.pair_b.drop_data, dut.pair_b.drop_reason,
+                dut.pair_b.drop_cut);
+    if ((dut.tx_rst_n && dut.core_rst_n) !== 1'b1) begin
+      if (!sampler_reset_seen && sampler_fd != 0) $fdisplay(sampler_fd, "reset %0d %0d", $time, tx_cycle);
+      sampler_reset_seen = 1'b1;
+    end else if (sampler_reset_seen) begin
+      if (sampler_fd != 0) $fdisplay(sampler_fd, "release %0d %0d", $time, tx_cycle);
+      sampler_reset_seen = 1'b0;
+    end
+  end
+
+  // Log the writes that the sampler takes, which are those out of its reset, and check every
+  // sampler access near the end of a sampler reset against the outcome for its cycle
+  longint read_release_cycle = -100;
+  logic   read_side_reset = 1'b1;
+  int     reset_accesses = 0;
+  int     reset_access_failures = 0;
+  int     first_cycle_accesses = 0;
+  int     first_cycle_zero = 0;
+
+  longint sampler_core_cycle = 0;
+
+  always @(posedge dut.core_clk) sampler_core_cycle = sampler_core_cycle + 1;
+
+  // The register file takes a read value at the edge after a cycle with read_wait at 0
+  always @(negedge dut.core_clk) begin
+    longint offset;
+    logic [31:0] value;
+    if (dut.sampler.host_write === 1'b1 && dut.sampler.read_rst_n === 1'b1 && sampler_fd != 0)
+      $fdisplay(sampler_fd, "write %0d %0d %0d %0d", $time, tx_cycle, dut.sampler.host_write_addr,
+                dut.sampler.host_wdata);
+    if (dut.sampler.read_rst_n !== 1'b1) begin
+      read_side_reset = 1'b1;
+    end else if (read_side_reset) begin
+      read_side_reset    = 1'b0;
+      read_release_cycle = sampler_core_cycle;
+    end
+    offset = sampler_core_cycle - read_release_cycle;
+    if (dut.core.registers.request_valid === 1'b1 && dut.core.registers.request_write === 1'b0 &&
+        dut.core.registers.read_wait == 0 && dut.core.registers.sel_sample === 1'b1 &&
+        (read_side_reset || offset <= 4)) begin
+      value = dut.core.registers.read_value;
+      if (!read_side_reset && offset == 0) first_cycle_accesses++;
+      reset_accesses++;
+      if (read_side_reset && value !== 32'h0) begin
+        reset_access_failures++;
+        $display("%0t ps: ERROR sampler read of %02x during its reset returned %08x", $time,
+                 dut.core.registers.request_addr[7:0], value);
+      end else if (!read_side_reset && offset == 0 && value === 32'h0) begin
+        // The interface leaves a read in this cycle open after a transmit reset alone (allow 50 ns),
+        // so it may still show the reset.
+        first_cycle_zero++;
+        $display("%0t ps: sampler read of %02x in the first cycle after its reset returned 0", $time,
+                 dut.core.registers.request_addr[7:0]);
+      end else if (!read_side_reset && dut.core.registers.request_addr[4:0] == 5'h00 && value !== 32'h1) begin
+        reset_access_failures++;
+        $display("%0t ps: ERROR SAMPLE_CONTROL read %0d cycles after the sampler reset returned %08x", $time,
+                 offset, value);
+      end else if (!read_side_reset && dut.core.registers.request_addr[4:0] != 5'h00 &&
+                   dut.core.registers.request_addr[4:0] != 5'h03 && value !== 32'h0) begin
+        reset_access_failures++;
+        $display("%0t ps: ERROR sampler read of %02x %0d cycles after its reset returned %08x", $time,
+                 dut.core.registers.request_addr[7:0], offset, value);
+      end else begin
+        $display("%0t ps: sampler read of %02x at cycle %0d after its reset returned %08x", $time,
+                 dut.core.registers.request_addr[7:0], read_side_reset ? -1 : offset, value);
+      end
+    end
   end
 `endif
 
@@ -834,6 +966,23 @@ module tb_top;
                 logged_writes, replayed_writes, trie_replays);
     end
 `endif
+`ifndef NETLIST
+    if (reset_access_failures != 0) begin
+      $fdisplay(summary_fd, "FAIL sampler_reset_access: %0d of %0d reads near a sampler reset returned the wrong value, %0d in the first cycle after it",
+                reset_access_failures, reset_accesses, first_cycle_accesses);
+      failed = 1'b1;
+    end else begin
+      $fdisplay(summary_fd, "PASS sampler_reset_access: %0d reads near a sampler reset, %0d in the first cycle after it (%0d returned 0)",
+                reset_accesses, first_cycle_accesses, first_cycle_zero);
+    end
+    if (sampler_fd != 0) begin
+      for (int side = 0; side < 2; side++)
+        $fdisplay(sampler_fd, "counted %0d %0d %0d", 2 * side, forwarder_meter_drops[side], forwarder_lost[side]);
+      $fdisplay(sampler_fd, "clock %0d %0d", tx_cycle, $time);
+      $fclose(sampler_fd);
+      sampler_fd = 0;
+    end
+`endif
     if (tx_error_total != 0 || unexpected_aborts != 0) begin
       $fdisplay(summary_fd, "FAIL tx_framing: %0d preamble, TX_CTL or data errors, %0d frames aborted outside a disturbance",
                 tx_error_total, unexpected_aborts);
@@ -960,6 +1109,10 @@ module tb_top;
     if (!$value$plusargs("TIMEOUT_US=%d", timeout_us)) timeout_us = 5000;
     meter_fd = $fopen($sformatf("%s/meter.log", out_dir), "w");
     if (meter_fd == 0) $fatal(1, "cannot write %s/meter.log", out_dir);
+`ifndef NETLIST
+    sampler_fd = $fopen($sformatf("%s/sampler.log", out_dir), "w");
+    if (sampler_fd == 0) $fatal(1, "cannot write %s/sampler.log", out_dir);
+`endif
     $display("testbench: results in %s, time-out %0d us, oscillator %0d ppm", out_dir, timeout_us, OSC_OFFSET_PPM);
     fork
       begin
