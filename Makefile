@@ -110,6 +110,7 @@ full:
 	tb/top/coverage.sh
 	tb/top/run.sh vlan_padded verilator --netlist
 	tb/top/run.sh full verilator
+	$(MAKE) -C model churn
 	$(MAKE) model
 
 clean:

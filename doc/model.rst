@@ -73,11 +73,20 @@ commit, and a bucket that was unused gets its record written before the commit. 
 the hardware holds them, so the writes of a commit are the differences to the shadow bank, which holds the
 tables from two commits back.
 
-When the rebuilt entries do not fit in the free words, the change is split into several commits, each of which
-leaves 4,096 words free. Entries tied together by a changed prefix of 12 bits or fewer move in one commit, and
-the rules, profiles and ranges change with the last commit. The host script then holds the commits one after the
-other, each waiting for the completion of the one before. A change that moves a bucket between first-level
-entries cannot be split this way and is refused, so you must split it by hand.
+A change can need more words than are free, or more than the free runs can hold once earlier changes have broken
+them up. The compiler therefore plans each commit by building it on a copy of both tries, with the words of the
+commit before already freed, and keeps only commits that place. It first takes as many changed entries as leave
+4,096 words free, and halves the set until it places. Entries tied together by a changed prefix of 12 bits or fewer
+move in one commit, and the rules, profiles and ranges change with the last commit. The host script then holds the
+commits one after the other, each waiting for the completion of the one before. A change that moves a bucket
+between first-level entries cannot be split this way and is refused, so you must split it by hand.
+
+A relocation commit keeps the tables as they are and rebuilds some first-level entries into other free words. It
+is an ordinary commit of new trie words and first-level entries, so the hardware sees nothing new. The compiler
+picks a window of 16,384 words whose entries take the fewest words to rebuild, builds those entries outside the
+window, and the window is one free run once the commit has completed. A relocation commit goes ahead of a change
+when a trie's largest free run has fallen below 16,384 words, and ahead of any entry that does not place alone. It
+must run while the free words still hold some long runs, because the relocated entries need room too.
 
 Note that the refill walker sets every record it passes to at most the burst of its profile in the active bank.
 Before the first commit that bank holds zero profiles, so you must write the initial records after the first
@@ -103,6 +112,12 @@ builds every tree of a change first and then places the blocks one at a time, ea
 first word has the parity of the next free word, and preferring one that ends on the same parity. When no such
 block is left, a single root or first-level leaf word turns the parity, and only when those have run out too is
 a word left empty. A trie's footprint is one past its highest used word, and the holes below it count as used.
+
+A change places its blocks differently. Each block and root word takes the shortest free run that holds it at its
+parity, so an exact fit leaves no remainder and single free words are taken by root words. Placing from the cursor
+instead, as a first build does, breaks the free words up quickly. On nested24 at 262,000 prefixes, two changes that
+each move 140 prefixes to new /24s left a largest free run of 215 words that way, and 17,678 words after ten such
+changes with the shortest fit.
 
 Capacity
 --------
@@ -207,13 +222,16 @@ and ``full`` preloads the SRAM images.
      - Meaning
    * - ``kind``
      - ``hit`` (both addresses in prefixes), ``src`` (source only), ``miss``, ``nomatch`` (ICMP, matches no
-       UDP or TCP rule), ``nonip``, ``flood`` (one address of ``flood=src|dst:prefix``), ``return``
+       UDP or TCP rule), ``nonip``, ``flood`` (one address of ``flood=src|dst:prefix``), ``return``. A flood
+       target written ``walker+N`` is an address whose longest match is the bucket that the refill walker reaches
+       N µs after the traffic starts, which must lie in that trie.
    * - ``mix``
      - weighted kinds, for example ``hit:6,miss:2,nonip:1``
    * - ``size``
      - frame lengths with FCS, used in turn: ``64,1518``, ``64*63,1518`` or ``random``
-   * - ``gap``, ``pause``
-     - inter-packet gap in bytes (default 12), extra idle µs before the line's first frame
+   * - ``gap``, ``pause``, ``start``
+     - inter-packet gap in bytes (default 12), extra idle µs before the line's first frame, and the earliest
+       start of the line's first frame in µs after the traffic starts
    * - ``tags``
      - ``0``, ``1`` (0x8100), ``2`` (0x88A8 and 0x8100) or ``mix``
    * - ``ihl``
@@ -235,7 +253,10 @@ and ``full`` preloads the SRAM images.
    * - Command
      - Action
    * - ``commit replace=K``
-     - replace K prefixes of each trie by new /24 prefixes with new buckets
+     - replace K prefixes of each trie by new /24 prefixes with new buckets, the next free ones from the old
+       bucket's range on
+   * - ``commit remove=K``
+     - remove K prefixes of each trie, which frees their buckets for a later ``replace``
    * - ``commit reuse=K``
      - replace K source prefixes by new ones that keep their buckets (``REUSE`` list)
    * - ``commit rule=N,meter=...,proto=V/M``
@@ -289,7 +310,10 @@ after a commit aim at the new prefixes. The host script ends by waiting for the 
    * - ``pll_fail``
      - the transmit PLL loses lock in mid-traffic, the box goes to bypass, and the host re-arms it
    * - ``full``
-     - 256K prefixes per trie (``random24`` and ``random32``), all ports at line rate for 112 ms, outside CI
+     - 262,144 prefixes per trie (``nested24`` and ``random32``), all ports at line rate for 101 ms, floods of
+       three source and three destination prefixes from both inspected ports, each while the walker refills
+       its bucket, and three commits in mid-traffic (50 prefixes removed, 50 added on the freed buckets, 16
+       buckets reused). Outside CI.
 
 Checking results
 ----------------
@@ -372,12 +396,23 @@ base x 2 + cover, and it checks that no word is reached twice and that blocks wi
 another block. It builds the three capacity lists as ``make -C model capacity`` does. It also checks eight rounds
 of copy-on-write changes (the old tables stay intact while the new words are written, and no new word lands on a
 word still in use), a change of 26,000 prefixes split into several commits, the meter semantics on hand-computed
-cases, frame parsing and classification, and the table text. It then generates every case but ``full``, runs each
+cases, frame parsing and classification, and the table text. On the nested24 list cut to 262,000 prefixes in both
+tries it moves 140 source prefixes to new /24s ten times and stages every commit, checking that no new word lands
+on a word in use, and then forces a relocation commit ahead of an eleventh change and checks that its window is
+free afterwards and that every walk still matches. The word allocator must keep out of a fence and take the
+shortest run that fits. It then generates every case but ``full``, runs each
 one without a clock stop or PLL failure through an ideal sequential device (``model/tests/emulator.h``) and checks
 the results. It corrupts the ``line_rate`` results in nine ways and the ``reset_rx`` results in two, and the
 checker must reject each. ``model-test --break`` expects a wrong rounding of the byte charge and fails one test,
 which shows that the harness reports a failure. ``model-test --emulate <stimulus> <results>`` runs one stimulus
 folder through the ideal device, which gives you a reference set of result files.
+
+``make -C model churn`` runs outside CI and takes about 13 minutes, with the three lists side by side. On each
+capacity list in the source trie, with 1,000 random prefixes in the destination trie, it applies 1,000 change
+sets. Each moves 1 to 600 prefixes longer than 12 bits to new addresses of the same length, on buckets freed by
+earlier changes, and every commit is staged with the same checks. At the end it reports the free words, their
+runs and the largest change that still lands in one commit, and walks the final trie against the brute-force
+match. ``make full`` runs it.
 
 The ideal device loses frames at a receive reset and frames in transmission at a transmit reset. At a core reset
 it loses the decisions in flight and the last computed write, returns the active bank to 0 and restarts the
@@ -391,10 +426,30 @@ been exercised here.
    * - Run
      - Result
    * - ``make -C model test``
-     - 144 passed, 0 failed, about 15 s
+     - 161 passed, 0 failed, about 25 s once built
    * - ``model-test --break``
-     - 104 passed, 1 failed (the wrong rounding)
+     - 121 passed, 1 failed (the wrong rounding)
    * - ``make -C model capacity``
-     - 3 passed, 0 failed, about 6 s
+     - 3 passed, 0 failed, about 5 s
    * - ``full`` through the ideal device and ``check``
-     - 7,411,513 passed, 0 failed, 829,950 logged operations including a full refill pass, 23 s and 330 MB
+     - 6,827,026 passed, 0 failed, 760,504 logged operations including a full refill pass, 12 s and 446 MB for
+       the device, 36 s and 430 MB for the check
+   * - ``make -C model churn``, nested24
+     - passes. 1,000 change sets moving 69,682 prefixes land in 1,286 commits, of which 87 are relocations,
+       and 96 changes take more than one commit (5 at most). At the end the trie takes 462,160 words, and
+       62,128 are free in 17,792 runs with a largest run of 16,529. The largest change that lands in one
+       commit moves 128 prefixes (33,803 new words). 768 s.
+   * - ``make -C model churn``, random24
+     - passes. 1,000 change sets land in 1,000 commits with no relocation. At the end 175,659 words are free
+       in 28,184 runs with a largest run of 43,409, and a change of 1,024 prefixes (127,502 new words) still
+       lands in one commit. 550 s.
+   * - ``make -C model churn``, random32
+     - passes. 1,000 change sets land in 1,000 commits with no relocation. At the end 171,985 words are free
+       in 29,783 runs with a largest run of 37,209, and a change of 1,024 prefixes (129,471 new words) still
+       lands in one commit. 721 s.
+
+Note that the churned nested24 trie ends above the 458,752-word limit, although it holds fewer prefixes than at
+the start. The churn moves each prefix to a random address of the same length, where it shares no nodes with the
+prefixes nested around it before, so the list takes more words as the churn goes on. The commits still land,
+because the copy-on-write reserve takes the growth, but the reserve is then smaller than the 65,536 words that the
+capacity figures assume.

@@ -202,7 +202,10 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
        metering resumes after the host re-arms it.
      -
    * - ``full``
-     - 256K prefixes per trie at full line rate for more than one refill pass, outside CI.
+     - 262,144 prefixes per trie (nested24 and random32) at line rate for more than one refill pass. One
+       source and one destination prefix are flooded from both inspected ports while the walker refills them,
+       and three commits (prefixes removed, prefixes added on freed buckets, a reuse list) land in mid-traffic.
+       Every record and event is compared at the end. Outside CI.
      - DR-7
 
 Model self-tests
@@ -402,5 +405,6 @@ Known issues
   TX_ER for up to 925 byte times, although the frames are 64 bytes long. The frame is aborted correctly, but the
   port is blocked for about 7 us.
 - The PHY models ignore ``phy_rst_n``.
-- The ``full`` case has not been run. Its traffic lasts about 112 ms, which takes about two hours in Verilator.
+- The ``full`` case takes about two and a quarter hours in Verilator (102.6 ms at 12.7 µs/s on a shared machine).
+  No check asserts that a refill met a packet operation in flight, and random24 is not run on the RTL.
 - Every PLL failure in the cases only drops LOCK. No case stops a PLL clock (``sim_stop`` of the PLL model).

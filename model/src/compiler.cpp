@@ -8,6 +8,7 @@
 #include <set>
 #include <sstream>
 #include <stdexcept>
+#include <tuple>
 
 namespace mastiff {
 
@@ -229,29 +230,35 @@ void write_tables(std::ostream& out, const TableSet& tables) {
 
 Compiler::Compiler() = default;
 
-CommitPlan Compiler::stage(const TableSet& next_in) {
-  TableSet next = next_in;
+CommitPlan Compiler::stage(const TableSet& next) {
+  CommitStep step;
+  step.tables = next;
+  return stage(step);
+}
+
+CommitPlan Compiler::stage(const CommitStep& step) {
+  TableSet next = step.tables;
   for (auto& list : next.prefixes) list = normalize(list);
   CommitPlan plan;
 
-  // bucket owners before and after
-  std::map<uint32_t, std::pair<uint32_t, int>> before, after;
+  // bucket owners before and after, length -1 for none
+  std::vector<std::pair<uint32_t, int>> before(kBuckets, {0, -1}), after(kBuckets, {0, -1});
   for (uint32_t trie = 0; trie < 2; ++trie) {
     for (const auto& prefix : current_.prefixes[trie])
       before[(trie << 18) | prefix.bucket] = {prefix.address, prefix.length};
     for (const auto& prefix : next.prefixes[trie]) {
       uint32_t bucket = (trie << 18) | prefix.bucket;
-      if (after.count(bucket)) throw std::runtime_error("bucket used twice: " + format_prefix(prefix));
+      if (after[bucket].second >= 0) throw std::runtime_error("bucket used twice: " + format_prefix(prefix));
       after[bucket] = {prefix.address, prefix.length};
     }
   }
-  for (const auto& owner : after) {
-    uint32_t bucket = owner.first;
-    auto old = before.find(bucket);
+  for (uint32_t bucket = 0; bucket < uint32_t(kBuckets); ++bucket) {
+    if (after[bucket].second < 0) continue;
     Record record = initial_record(next.profile_of(bucket));
-    if (old == before.end())
+    if (before[bucket].second < 0)
       plan.meter_writes.push_back({bucket, record});
-    else if (old->second != owner.second || current_.profile_of(bucket).word(0) != next.profile_of(bucket).word(0) ||
+    else if (before[bucket] != after[bucket] ||
+             current_.profile_of(bucket).word(0) != next.profile_of(bucket).word(0) ||
              current_.profile_of(bucket).word(1) != next.profile_of(bucket).word(1))
       plan.reuse.push_back(bucket);
   }
@@ -269,7 +276,7 @@ CommitPlan Compiler::stage(const TableSet& next_in) {
       for (uint32_t address = 0; address < uint32_t(kTrieRegionWords); ++address)
         if (image.words[address] != 0) plan.trie_writes.push_back({(trie << 19) | address, image.words[address]});
     } else {
-      pending_[trie] = tries_[trie].update(next.prefixes[trie]);
+      pending_[trie] = tries_[trie].update(next.prefixes[trie], step.relocate[trie], step.window[trie]);
       for (const auto& write : pending_[trie].word_writes)
         plan.trie_writes.push_back({(trie << 19) | write.first, write.second});
       for (uint32_t address : pending_[trie].freed_words) plan.freed_words.push_back((trie << 19) | address);
@@ -309,10 +316,14 @@ void Compiler::complete() {
   }
 }
 
-std::vector<TableSet> Compiler::commit_steps(const TableSet& next_in, size_t keep) const {
+std::vector<CommitStep> Compiler::commit_steps(const TableSet& next_in, size_t keep, size_t compact_run) const {
   TableSet next = next_in;
   for (auto& list : next.prefixes) list = normalize(list);
-  if (!loaded_[0] || !loaded_[1]) return {next};
+  if (!loaded_[0] || !loaded_[1]) {
+    CommitStep only;
+    only.tables = next;
+    return {only};
+  }
 
   // group the changed entries that a short prefix ties together
   std::array<std::vector<std::vector<uint32_t>>, 2> groups;
@@ -345,63 +356,144 @@ std::vector<TableSet> Compiler::commit_steps(const TableSet& next_in, size_t kee
     for (auto& member : members) groups[size_t(trie)].push_back(member.second);
   }
 
-  // take groups while their new words fit, then account for the freed words
-  std::vector<TableSet> steps;
+  // plan on copies of the tries, each step staged and completed before the next
+  std::array<Trie, 2> planned = tries_;
+  TableSet state = current_;
+  std::vector<CommitStep> steps;
   std::array<std::set<uint32_t>, 2> chosen;
   std::array<size_t, 2> next_group = {0, 0};
-  std::array<int64_t, 2> used = {int64_t(tries_[0].words_used()), int64_t(tries_[1].words_used())};
+
+  auto place = [&](int trie, const PrefixList& list, const std::vector<uint32_t>& relocate, Window window) {
+    Trie trial = planned[size_t(trie)];
+    try {
+      trial.complete(trial.update(list, relocate, window));
+    } catch (const std::runtime_error&) {
+      return false;
+    }
+    planned[size_t(trie)] = std::move(trial);
+    return true;
+  };
+
+  // empty the window whose entries take the fewest words to rebuild elsewhere
+  auto relocate = [&](int trie) {
+    const Trie& current = planned[size_t(trie)];
+    const WordAllocator& allocator = current.allocator();
+    FreeStats stats = current.free_stats();
+    std::vector<size_t> free_before(allocator.limit() + 1, 0);
+    for (size_t address = 0; address < allocator.limit(); ++address)
+      free_before[address + 1] = free_before[address] + (allocator.used(uint32_t(address)) ? 0 : 1);
+    std::vector<std::pair<size_t, Window>> candidates;
+    for (size_t begin = 0; begin + kCompactWindow <= allocator.limit(); begin += kCompactWindow / 4)
+      candidates.push_back({free_before[begin + kCompactWindow] - free_before[begin],
+                            {uint32_t(begin), uint32_t(begin + kCompactWindow)}});
+    std::sort(candidates.begin(), candidates.end(),
+              [](const auto& a, const auto& b) { return a.first > b.first; });
+    if (candidates.size() > 12) candidates.resize(12);
+    std::vector<std::tuple<size_t, Window, std::vector<uint32_t>>> moves;
+    for (const auto& candidate : candidates) {
+      std::vector<uint32_t> entries = current.entries_in(candidate.second);
+      size_t words = 0;
+      for (uint32_t index : entries) words += current.entry_words(index);
+      if (words + candidate.first < stats.free_words) moves.emplace_back(words, candidate.second, entries);
+    }
+    std::sort(moves.begin(), moves.end(),
+              [](const auto& a, const auto& b) { return std::get<0>(a) < std::get<0>(b); });
+    for (const auto& move : moves) {
+      if (!place(trie, state.prefixes[size_t(trie)], std::get<2>(move), std::get<1>(move))) continue;
+      CommitStep step;
+      step.tables = state;
+      step.relocation = true;
+      step.relocate[size_t(trie)] = std::get<2>(move);
+      step.window[size_t(trie)] = std::get<1>(move);
+      steps.push_back(step);
+      return true;
+    }
+    return false;
+  };
+
+  // build a step's list from the new prefixes of the chosen entries and the old ones elsewhere
+  auto step_list = [&](int trie, const std::set<uint32_t>& entries) {
+    auto belongs = [&](const Prefix& prefix) {
+      uint32_t first = prefix.address >> 20;
+      uint32_t span = prefix.length >= 12 ? 1 : 1u << (12 - prefix.length);
+      for (uint32_t index = first; index < first + span; ++index)
+        if (entries.count(index)) return true;
+      return false;
+    };
+    PrefixList list;
+    for (const auto& prefix : current_.prefixes[size_t(trie)])
+      if (!belongs(prefix)) list.push_back(prefix);
+    for (const auto& prefix : next.prefixes[size_t(trie)])
+      if (belongs(prefix)) list.push_back(prefix);
+    list = normalize(list);
+    std::vector<uint8_t> buckets(kBucketsPerTrie, 0);
+    for (const auto& prefix : list)
+      if (buckets[prefix.bucket]++)
+        throw std::runtime_error("a step would give bucket " + std::to_string(prefix.bucket) +
+                                 " to two prefixes, so split this change by hand");
+    return list;
+  };
+
   while (next_group[0] < groups[0].size() || next_group[1] < groups[1].size()) {
-    bool progress = false;
+    // Empty a window when the largest free run has become short, because once the free
+    // words are all in short runs there is no room left to relocate into.
     for (int trie = 0; trie < 2; ++trie) {
-      int64_t budget = int64_t(kTrieRegionWords) - int64_t(keep) - used[size_t(trie)];
-      int64_t added = 0, freed = 0;
-      bool took = false;
-      while (next_group[size_t(trie)] < groups[size_t(trie)].size()) {
-        int64_t words = 0, old_words = 0;
-        for (uint32_t index : groups[size_t(trie)][next_group[size_t(trie)]]) {
-          words += int64_t(costs[size_t(trie)][index].new_words);
-          old_words += int64_t(costs[size_t(trie)][index].old_words);
-        }
+      FreeStats stats = planned[size_t(trie)].free_stats();
+      if (next_group[size_t(trie)] < groups[size_t(trie)].size() && stats.largest_run < compact_run &&
+          stats.free_words >= 2 * kCompactWindow)
+        relocate(trie);
+    }
+
+    // take groups while their new words fit the budget, then halve until they place
+    TableSet step = state;
+    for (int trie = 0; trie < 2; ++trie) {
+      auto& group_list = groups[size_t(trie)];
+      size_t first = next_group[size_t(trie)];
+      if (first == group_list.size()) continue;
+      int64_t budget = int64_t(kTrieRegionWords) - int64_t(keep) - int64_t(planned[size_t(trie)].words_used());
+      int64_t added = 0;
+      size_t count = 0;
+      while (first + count < group_list.size()) {
+        int64_t words = 0;
+        for (uint32_t index : group_list[first + count]) words += int64_t(costs[size_t(trie)][index].new_words);
         if (added + words > budget) break;
         added += words;
-        freed += old_words;
-        for (uint32_t index : groups[size_t(trie)][next_group[size_t(trie)]]) chosen[size_t(trie)].insert(index);
-        ++next_group[size_t(trie)];
-        took = true;
+        ++count;
       }
-      progress = progress || took;
-      used[size_t(trie)] += added - freed;
+      count = std::max<size_t>(count, 1);
+      int relocations = 0;
+      for (;;) {
+        std::set<uint32_t> entries = chosen[size_t(trie)];
+        for (size_t k = first; k < first + count; ++k)
+          for (uint32_t index : group_list[k]) entries.insert(index);
+        PrefixList list = step_list(trie, entries);
+        if (place(trie, list, {}, {})) {
+          chosen[size_t(trie)] = entries;
+          next_group[size_t(trie)] += count;
+          step.prefixes[size_t(trie)] = list;
+          break;
+        }
+        if (count > 1) {
+          count /= 2;
+          continue;
+        }
+        if (++relocations > 8 || !relocate(trie))
+          throw std::runtime_error("a first-level entry does not place in the free trie words");
+      }
     }
-    if (!progress) throw std::runtime_error("a first-level entry does not fit in the free trie words");
-
-    // build the step's lists from the new prefixes of the chosen entries and the old ones elsewhere
-    TableSet step = current_;
-    for (int trie = 0; trie < 2; ++trie) {
-      auto belongs = [&](const Prefix& prefix) {
-        uint32_t first = prefix.address >> 20;
-        uint32_t span = prefix.length >= 12 ? 1 : 1u << (12 - prefix.length);
-        for (uint32_t index = first; index < first + span; ++index)
-          if (chosen[size_t(trie)].count(index)) return true;
-        return false;
-      };
-      PrefixList list;
-      for (const auto& prefix : current_.prefixes[size_t(trie)])
-        if (!belongs(prefix)) list.push_back(prefix);
-      for (const auto& prefix : next.prefixes[size_t(trie)])
-        if (belongs(prefix)) list.push_back(prefix);
-      step.prefixes[size_t(trie)] = normalize(list);
-      std::set<uint32_t> buckets;
-      for (const auto& prefix : step.prefixes[size_t(trie)])
-        if (!buckets.insert(prefix.bucket).second)
-          throw std::runtime_error("a step would give bucket " + std::to_string(prefix.bucket) +
-                                   " to two prefixes, so split this change by hand");
-    }
-    steps.push_back(step);
+    CommitStep planned_step;
+    planned_step.tables = step;
+    steps.push_back(planned_step);
+    state = step;
   }
-  if (steps.empty()) steps.push_back(current_);
-  steps.back().rules = next.rules;
-  steps.back().profiles = next.profiles;
-  steps.back().ranges = next.ranges;
+  if (steps.empty() || steps.back().relocation) {
+    CommitStep last;
+    last.tables = state;
+    steps.push_back(last);
+  }
+  steps.back().tables.rules = next.rules;
+  steps.back().tables.profiles = next.profiles;
+  steps.back().tables.ranges = next.ranges;
   return steps;
 }
 

@@ -48,6 +48,21 @@ struct CommitPlan {
 
 constexpr size_t kReuseLimit = 16;
 
+// One commit of a split change. A relocation commit keeps the tables and rebuilds the
+// listed first-level entries of a trie outside the window, so that the window is free
+// once the commit has completed.
+struct CommitStep {
+  TableSet tables;
+  std::array<std::vector<uint32_t>, 2> relocate;
+  std::array<Window, 2> window{};
+  bool relocation = false;
+};
+
+// Largest free run below which commit_steps relocates before a step, and the size of
+// the window that one relocation commit empties.
+constexpr size_t kCompactRun = 16384;
+constexpr size_t kCompactWindow = 16384;
+
 // The host's side of the tables: both tries, both banks as the hardware holds them,
 // and the active bank. Version 0 is the empty table set in bank 0 after reset.
 class Compiler {
@@ -57,16 +72,21 @@ class Compiler {
   // Prepares `next` in the shadow bank. Throws when a trie does not fit or more than
   // 16 buckets change owner.
   CommitPlan stage(const TableSet& next);
+  CommitPlan stage(const CommitStep& step);
   void commit();
   void complete();
 
-  // Splits the change to `next` into table sets that you stage, commit and complete
-  // one after the other. The new trie words of each step fit in the words that are
-  // free once the previous step has completed, leaving `keep` words free. A prefix of
-  // 12 bits or fewer moves in one step with every first-level entry it covers, and the
-  // rules, profiles and ranges change with the last step. Throws when one entry does
-  // not fit, or when a step would give one bucket to two prefixes.
-  std::vector<TableSet> commit_steps(const TableSet& next, size_t keep = 4096) const;
+  // Splits the change to `next` into steps that you stage, commit and complete one
+  // after the other. Each step is placed on a copy of the tries, so its new words are
+  // known to fit the free words left once the previous step has completed. A step is
+  // sized to leave `keep` words free and halved until it places. Before a step, a trie
+  // whose largest free run is below `compact_run` gets a relocation step that empties a
+  // window of kCompactWindow words, and so does an entry that does not place alone. A
+  // prefix of 12 bits or fewer moves in one step with every first-level entry it covers,
+  // and the rules, profiles and ranges change with the last step. Throws when an entry
+  // does not place after relocation, or when a step would give one bucket to two prefixes.
+  std::vector<CommitStep> commit_steps(const TableSet& next, size_t keep = 4096,
+                                       size_t compact_run = kCompactRun) const;
 
   // A core reset returns the active bank to 0 and keeps the banks. The next two stages
   // still write every entry that is non-zero or differs in either bank, so that both

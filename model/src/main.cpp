@@ -66,7 +66,7 @@ int compile(int argc, char** argv) {
   ::mkdir(out_dir.c_str(), 0755);
 
   // A change that does not fit in the free words goes in several commits.
-  std::vector<TableSet> steps = compiler.commit_steps(next);
+  std::vector<CommitStep> steps = compiler.commit_steps(next);
   HostScript script;
   CommitPlan plan;
   std::vector<uint32_t> freed_words;
@@ -74,7 +74,9 @@ int compile(int argc, char** argv) {
   for (size_t step = 0; step < steps.size(); ++step) {
     plan = compiler.stage(steps[step]);
     if (!from.empty() && step == 0) plan.table_writes = all_table_writes(compiler.bank(1 - compiler.active_bank()));
-    if (steps.size() > 1) script.comment("step " + std::to_string(step + 1) + " of " + std::to_string(steps.size()));
+    if (steps.size() > 1)
+      script.comment("step " + std::to_string(step + 1) + " of " + std::to_string(steps.size()) +
+                     (steps[step].relocation ? ", relocation" : ""));
 
     // The records of a first load go after the commit, because until then the refill
     // walker clamps them to the zero burst of the empty bank.

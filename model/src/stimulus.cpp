@@ -196,6 +196,8 @@ struct Generator {
   }
 
   void clear_traffic() {
+    lpm_cache.clear();
+    walker_addresses.clear();
     for (auto& stream : streams) stream.clear();
     for (auto& count : counts) count.clear();
     port_bytes = {};
@@ -265,12 +267,24 @@ struct Generator {
     return tables;
   }
 
+  // Stages a change as the compiler splits it, one table version per commit.
   void stage_and_commit(const TableSet& next, bool setup) {
-    CommitPlan plan = compiler.stage(next);
+    if (setup) {
+      CommitStep only;
+      only.tables = next;
+      stage_step(only, true);
+      return;
+    }
+    for (const auto& step : compiler.commit_steps(next)) stage_step(step, false);
+  }
+
+  void stage_step(const CommitStep& step, bool setup) {
+    const TableSet& next = step.tables;
+    CommitPlan plan = compiler.stage(step);
     host.comment("stage version " + std::to_string(versions.size()) + ": " + std::to_string(plan.trie_writes.size()) +
                  " trie words, " + std::to_string(plan.table_writes.size()) + " table words, " +
                  std::to_string(plan.meter_writes.size()) + " new buckets, " + std::to_string(plan.reuse.size()) +
-                 " reused");
+                 " reused" + (step.relocation ? ", relocation" : ""));
     if (setup && preload) {
       for (const auto& write : plan.meter_writes) initial_records[write.first] = preset(write.second);
     } else {
@@ -297,6 +311,10 @@ struct Generator {
       for (const auto& record : records) host.meter_write(record.first, record.second);
     compiler.commit();
     compiler.complete();
+
+    // Drop the cached matches, because they are keyed by list addresses that move.
+    lpm_cache.clear();
+    walker_addresses.clear();
     versions.push_back(next);
     version_banks.push_back(compiler.active_bank());
   }
@@ -342,6 +360,43 @@ struct Generator {
     return inside(list[size_t(random() % list.size())]);
   }
 
+  // An address whose longest match is the bucket that the refill walker reaches at
+  // walker+N, which must belong to the given trie.
+  std::map<std::pair<const PrefixList*, uint32_t>, uint32_t> walker_addresses;
+
+  uint32_t walker_address(const TableSet& tables, int trie, const std::string& token) {
+    uint32_t bucket = uint32_t(walker_bucket(token));
+    if (int(bucket >> kLocalBucketBits) != trie)
+      throw std::runtime_error("traffic: " + token + " is bucket " + std::to_string(bucket) + ", outside that trie");
+    bucket &= uint32_t(kBucketsPerTrie - 1);
+    const PrefixList& list = tables.prefixes[size_t(trie)];
+    auto key = std::make_pair(&list, bucket);
+    auto known = walker_addresses.find(key);
+    if (known != walker_addresses.end()) return known->second;
+
+    // take the owner's first address, or a random one inside it that no longer prefix covers
+    auto& cached = lpm_cache[&list];
+    if (!cached) cached.reset(new BruteLpm(list));
+    for (const auto& prefix : list) {
+      if (prefix.bucket != bucket) continue;
+      uint32_t ip = prefix.address | (prefix.length < 32 ? 1u : 0u);
+      std::mt19937_64 draw(bucket);
+      for (int attempt = 0; attempt < 1000; ++attempt) {
+        Match match = cached->lookup(ip);
+        if (match.hit && match.bucket == bucket) {
+          log << "gen " << file.name << ": " << token << " floods " << format_prefix(prefix) << " (bucket "
+              << (uint32_t(trie) << kLocalBucketBits | bucket) << ") at " << format_prefix({ip, 32, 0}) << "\n";
+          walker_addresses[key] = ip;
+          return ip;
+        }
+        uint32_t span = prefix.length == 0 ? ~0u : (prefix.length == 32 ? 0 : (~0u >> prefix.length));
+        ip = prefix.address | (uint32_t(draw()) & span);
+      }
+      break;
+    }
+    throw std::runtime_error("traffic: no address reaches bucket " + std::to_string(bucket) + " for " + token);
+  }
+
   void add_traffic(const std::string& spec) {
     auto words = split(spec);
     if (words.size() < 2) throw std::runtime_error("traffic: expected port count [key=value...]");
@@ -360,7 +415,7 @@ struct Generator {
     };
     static const std::set<std::string> known = {"kind", "mix", "size", "gap", "tags", "ihl", "proto", "frag",
                                                 "bad_fcs", "rx_er", "declared", "flood", "dport", "sport",
-                                                "pause", "version", "flags"};
+                                                "pause", "start", "version", "flags"};
     for (const auto& entry : options)
       if (!known.count(entry.first)) throw std::runtime_error("traffic: unknown key " + entry.first);
 
@@ -389,6 +444,7 @@ struct Generator {
     int bad_fcs = std::stoi(option("bad_fcs", "0"));
     int rx_er = std::stoi(option("rx_er", "0"));
     double pause_us = std::stod(option("pause", "0"));
+    double start_us = std::stod(option("start", "-1"));
     int version = options.count("version") ? std::stoi(option("version", "1")) : -1;
 
     for (long i = 0; i < count; ++i) {
@@ -401,7 +457,9 @@ struct Generator {
         }
         pick -= entry.second;
       }
-      double time_us = traffic_start_us + (port_bytes[size_t(port)] + gap + 8) * 0.008;
+      // The first frame of a port carries the traffic start in its gap.
+      double time_us = (streams[size_t(port)].empty() ? traffic_start_us : 0.0) +
+                       (port_bytes[size_t(port)] + gap + 8) * 0.008;
       const TableSet& tables = versions[size_t(version >= 0 ? version : version_at(time_us))];
       FrameSpec spec;
       spec.port = uint8_t(port);
@@ -446,8 +504,13 @@ struct Generator {
       } else if (kind == "flood") {
         auto target = split(option("flood", ""), ':');
         if (target.size() != 2) throw std::runtime_error("traffic: flood wants src|dst:prefix");
-        Prefix prefix = parse_prefix(target[1]);
-        uint32_t ip = prefix.address | (prefix.length < 32 ? 1u : 0u);
+        uint32_t ip = 0;
+        if (target[1].rfind("walker+", 0) == 0) {
+          ip = walker_address(tables, target[0] == "src" ? 0 : 1, target[1]);
+        } else {
+          Prefix prefix = parse_prefix(target[1]);
+          ip = prefix.address | (prefix.length < 32 ? 1u : 0u);
+        }
         if (target[0] == "src") {
           spec.src_ip = ip;
           spec.dst_ip = missing_address(dst);
@@ -489,6 +552,10 @@ struct Generator {
       frame.ipg = gap;
       if (i == 0 && pause_us > 0) frame.ipg += int(pause_us * 125);
       if (streams[size_t(port)].empty()) frame.ipg += int(traffic_start_us * 125);
+      if (i == 0 && start_us >= 0) {
+        double wanted = (traffic_start_us + start_us) * 125;
+        if (port_bytes[size_t(port)] + frame.ipg < wanted) frame.ipg = int(wanted - port_bytes[size_t(port)]);
+      }
       // put RX_ER after the headers, so that the descriptor is complete
       if (error) {
         int after_headers = int(l2) + (spec.ethertype == 0x0800 ? 4 * spec.ihl + (spec.protocol == 6 ? 20 : 8) : 0);
@@ -597,25 +664,43 @@ void generate(const CaseFile& file, const std::string& out_dir, std::ostream& lo
         size_t equals = option.find('=');
         std::string key = option.substr(0, equals);
         std::string value = equals == std::string::npos ? "" : option.substr(equals + 1);
-        if (key == "replace" || key == "reuse") {
-          // swap prefixes for new ones, which keep the old buckets for reuse
+        if (key == "replace" || key == "reuse" || key == "remove") {
+          // swap prefixes for new ones, which keep the old buckets for reuse, or drop them
           size_t count = std::stoul(value);
           for (int trie = 0; trie < 2; ++trie) {
             if (key == "reuse" && trie == 1) break;
             PrefixList& list = next.prefixes[size_t(trie)];
             std::set<uint32_t> used;
-            for (const auto& prefix : list) used.insert(prefix.bucket);
-            PrefixList fresh = random_list(count, 24, 24, gen.random(), 0.0);
+            std::set<std::pair<uint32_t, int>> present;
+            for (const auto& prefix : list) {
+              used.insert(prefix.bucket);
+              present.insert({prefix.address, prefix.length});
+            }
+            PrefixList fresh = key == "remove" ? PrefixList() : random_list(count, 24, 24, gen.random(), 0.0);
+            PrefixList spare;
             for (size_t k = 0; k < count && !list.empty(); ++k) {
               size_t victim = size_t(gen.random() % list.size());
               uint32_t bucket = list[victim].bucket;
               list.erase(list.begin() + long(victim));
+              if (key == "remove") continue;
+
+              // draw again for a new prefix that is already in the list
               Prefix added = fresh[k];
+              while (present.count({added.address, added.length})) {
+                if (spare.empty()) spare = random_list(count, 24, 24, gen.random(), 0.0);
+                added = spare.back();
+                spare.pop_back();
+              }
+              present.insert({added.address, added.length});
               if (key == "reuse") {
                 added.bucket = bucket;
               } else {
+                // take the next free bucket from the victim's range on, wrapping at the end
                 uint32_t candidate = bucket & ~0xFFFu;
-                while (used.count(candidate)) ++candidate;
+                size_t tried = 0;
+                while (used.count(candidate) && ++tried < size_t(kBucketsPerTrie))
+                  candidate = (candidate + 1) & uint32_t(kBucketsPerTrie - 1);
+                if (used.count(candidate)) throw std::runtime_error("commit: no free bucket for replace");
                 added.bucket = candidate;
               }
               used.insert(added.bucket);

@@ -129,22 +129,55 @@ WalkResult TrieImage::walk(uint32_t ip) const {
 
 WordAllocator::WordAllocator(size_t limit) : used_(limit, 0) {}
 
+void WordAllocator::set_best_fit(bool on) {
+  best_fit_ = on;
+  runs_.clear();
+  if (!on) return;
+  size_t run = 0;
+  for (size_t address = 0; address <= used_.size(); ++address) {
+    if (address < used_.size() && !blocked(address)) {
+      ++run;
+      continue;
+    }
+    if (run) runs_.insert({run, address - run});
+    run = 0;
+  }
+}
+
+int64_t WordAllocator::take_run(std::set<std::pair<size_t, size_t>>::iterator run, size_t position, size_t count) {
+  size_t length = run->first, start = run->second;
+  runs_.erase(run);
+  if (position > start) runs_.insert({position - start, start});
+  if (position + count < start + length) runs_.insert({start + length - position - count, position + count});
+  for (size_t i = 0; i < count; ++i) used_[position + i] = 1;
+  used_count_ += count;
+  block_cursor_ = position + count;
+  return int64_t(position);
+}
+
 int64_t WordAllocator::allocate_block(size_t count, unsigned parity) {
   size_t limit = used_.size();
+  if (best_fit_) {
+    for (auto run = runs_.lower_bound({count, 0}); run != runs_.end(); ++run) {
+      size_t position = run->second + ((run->second & 1) != parity ? 1 : 0);
+      if (position + count <= run->second + run->first) return take_run(run, position, count);
+    }
+    return -1;
+  }
 
   // search from the cursor to the end, then from the start up to the cursor
   auto search = [&](size_t from, size_t to) -> int64_t {
     size_t position = from + ((from & 1) != parity ? 1 : 0);
     while (position < to && position + count <= limit) {
-      size_t blocked = limit;
+      size_t stop = limit;
       for (size_t i = 0; i < count; ++i) {
-        if (used_[position + i]) {
-          blocked = position + i;
+        if (blocked(position + i)) {
+          stop = position + i;
           break;
         }
       }
-      if (blocked == limit) return int64_t(position);
-      position = blocked + 1;
+      if (stop == limit) return int64_t(position);
+      position = stop + 1;
       if ((position & 1) != parity) ++position;
     }
     return -1;
@@ -164,16 +197,17 @@ unsigned WordAllocator::next_parity() const {
   size_t limit = used_.size();
   for (size_t i = 0; i < limit; ++i) {
     size_t position = (block_cursor_ + i) % limit;
-    if (!used_[position]) return unsigned(position & 1);
+    if (!blocked(position)) return unsigned(position & 1);
   }
   return 0;
 }
 
 int64_t WordAllocator::allocate_word() {
   size_t limit = used_.size();
+  if (best_fit_) return runs_.empty() ? -1 : take_run(runs_.begin(), runs_.begin()->second, 1);
   for (size_t i = 0; i < limit; ++i) {
     size_t position = (word_cursor_ + i) % limit;
-    if (!used_[position]) {
+    if (!blocked(position)) {
       used_[position] = 1;
       ++used_count_;
       word_cursor_ = position + 1;
@@ -187,6 +221,24 @@ size_t WordAllocator::extent() const {
   size_t top = used_.size();
   while (top > 0 && !used_[top - 1]) --top;
   return top;
+}
+
+FreeStats WordAllocator::free_stats() const {
+  FreeStats stats;
+  size_t run = 0;
+  for (size_t address = 0; address <= used_.size(); ++address) {
+    if (address < used_.size() && !used_[address]) {
+      ++run;
+      continue;
+    }
+    if (run == 0) continue;
+    stats.free_words += run;
+    ++stats.runs;
+    if (run == 1) ++stats.single_words;
+    stats.largest_run = std::max(stats.largest_run, run);
+    run = 0;
+  }
+  return stats;
 }
 
 void WordAllocator::release(uint32_t address) {
@@ -492,13 +544,15 @@ TrieStats Trie::load(const PrefixList& list) {
   return stats;
 }
 
-TrieUpdate Trie::update(const PrefixList& new_list) {
+TrieUpdate Trie::update(const PrefixList& new_list, const std::vector<uint32_t>& relocate, Window keep_out) {
   PrefixList next = normalize(new_list);
   Grouped before = group(list_);
   Grouped after = group(next);
+  std::vector<uint8_t> moved(kL1Entries, 0);
+  for (uint32_t index : relocate) moved.at(index) = 1;
   std::vector<uint32_t> changed;
   for (uint32_t index = 0; index < uint32_t(kL1Entries); ++index)
-    if (!same_group(before, after, index)) changed.push_back(index);
+    if (moved[index] || !same_group(before, after, index)) changed.push_back(index);
 
   // keep the old words of each changed entry until the commit completes
   TrieUpdate update;
@@ -507,15 +561,21 @@ TrieUpdate Trie::update(const PrefixList& new_list) {
 
   TrieStats stats;
   std::vector<uint32_t> written;
+  allocator_.set_fence(keep_out);
+  allocator_.set_best_fit(true);
   try {
     build_entries(after, changed, allocator_, image_, owned_, stats, update.l1_entries, &written);
   } catch (...) {
+    allocator_.set_best_fit(false);
+    allocator_.set_fence({});
     for (uint32_t index : changed) {
       for (uint32_t address : owned_[index]) allocator_.release(address);
       owned_[index].swap(old_owned[index]);
     }
     throw;
   }
+  allocator_.set_best_fit(false);
+  allocator_.set_fence({});
   for (uint32_t address : written) update.word_writes.push_back({address, image_.words[address]});
   for (uint32_t index : changed)
     for (uint32_t address : old_owned[index]) update.freed_words.push_back(address);
@@ -541,6 +601,17 @@ std::vector<Trie::EntryChange> Trie::changes(const PrefixList& new_list) const {
     build_entries(after, {index}, allocator, scratch, owned, stats, entries, nullptr);
     result.push_back({index, allocator.extent(), owned_[index].size()});
   }
+  return result;
+}
+
+std::vector<uint32_t> Trie::entries_in(Window window) const {
+  std::vector<uint32_t> result;
+  for (uint32_t index = 0; index < uint32_t(kL1Entries); ++index)
+    for (uint32_t address : owned_[index])
+      if (address >= window.begin && address < window.end) {
+        result.push_back(index);
+        break;
+      }
   return result;
 }
 

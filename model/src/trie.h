@@ -4,6 +4,7 @@
 
 #include <array>
 #include <cstdint>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -57,6 +58,20 @@ struct TrieImage {
   WalkResult walk(uint32_t ip) const;
 };
 
+// Words [begin, end) of a trie region. A relocation keeps new words out of it.
+struct Window {
+  uint32_t begin = 0;
+  uint32_t end = 0;
+};
+
+// Free words of a region and how they are broken up.
+struct FreeStats {
+  size_t free_words = 0;
+  size_t runs = 0;
+  size_t single_words = 0;
+  size_t largest_run = 0;
+};
+
 // Word allocator over the 512K-word region of one trie. A block starts on a word of
 // the parity it asks for, the first such run of free words at or after the cursor.
 class WordAllocator {
@@ -71,16 +86,34 @@ class WordAllocator {
   void release(uint32_t address);
   bool used(uint32_t address) const { return used_[address] != 0; }
   size_t used_count() const { return used_count_; }
+  size_t limit() const { return used_.size(); }
+
+  // No word in the window is handed out until the fence is cleared.
+  void set_fence(Window window) { fence_ = window; }
+
+  // Hands out the shortest free run that fits instead of the first one after the
+  // cursor, until the mode is cleared. Set the fence first.
+  void set_best_fit(bool on);
 
   // One past the highest used word. Holes below it count as used, because only
   // single root words can fill them.
   size_t extent() const;
+  FreeStats free_stats() const;
 
  private:
+  bool blocked(size_t address) const {
+    return used_[address] != 0 || (address >= fence_.begin && address < fence_.end);
+  }
+
+  int64_t take_run(std::set<std::pair<size_t, size_t>>::iterator run, size_t position, size_t count);
+
   std::vector<uint8_t> used_;
   size_t used_count_ = 0;
   size_t block_cursor_ = 0;
   size_t word_cursor_ = 0;
+  Window fence_;
+  bool best_fit_ = false;
+  std::set<std::pair<size_t, size_t>> runs_;  // length and first word of every free run
 };
 
 // Counts of one build or update.
@@ -115,8 +148,10 @@ class Trie {
   TrieStats load(const PrefixList& list);
 
   // Builds the subtrees that differ between the current list and new_list into free
-  // words and makes new_list current. Throws when the free words do not suffice.
-  TrieUpdate update(const PrefixList& new_list);
+  // words and makes new_list current. Throws when the free words do not suffice. The
+  // entries in `relocate` are rebuilt as well, and no new word lands in `keep_out`.
+  TrieUpdate update(const PrefixList& new_list, const std::vector<uint32_t>& relocate = {},
+                    Window keep_out = {});
 
   // Returns the freed words of a completed update to the allocator.
   void complete(const TrieUpdate& update);
@@ -135,6 +170,12 @@ class Trie {
   const PrefixList& prefixes() const { return list_; }
   size_t words_used() const { return allocator_.used_count(); }
   size_t extent() const { return allocator_.extent(); }
+  FreeStats free_stats() const { return allocator_.free_stats(); }
+  const WordAllocator& allocator() const { return allocator_; }
+
+  // First-level entries that own a word in the window, and the words each owns.
+  std::vector<uint32_t> entries_in(Window window) const;
+  size_t entry_words(uint32_t index) const { return owned_[index].size(); }
 
   // Worst-case SRAM reads of any walk in the current image.
   int worst_reads() const;

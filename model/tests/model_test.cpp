@@ -16,6 +16,7 @@
 
 #include "capacity.h"
 #include "check.h"
+#include "churn.h"
 #include "compiler.h"
 #include "emulator.h"
 #include "frame.h"
@@ -340,7 +341,7 @@ void test_commit_steps() {
 
   // leave little room so that the change needs several commits
   const size_t keep = size_t(kTrieRegionWords) - compiler.trie(0).words_used() - 12000;
-  std::vector<TableSet> steps = compiler.commit_steps(next, keep);
+  std::vector<CommitStep> steps = compiler.commit_steps(next, keep);
   expect(steps.size() > 1, "commit_steps splits a large change", std::to_string(steps.size()) + " steps");
   bool intact = true, matches = true;
   size_t most = 0;
@@ -366,6 +367,83 @@ void test_commit_steps() {
   for (size_t i = 0; same && i < wanted.size(); ++i)
     same = wanted[i].address == got[i].address && wanted[i].length == got[i].length && wanted[i].bucket == got[i].bucket;
   expect(same && compiler.current().rules[0].enable, "commit_steps ends at the requested tables");
+}
+
+void test_allocator() {
+  std::cout << "-- word allocator fence and shortest fit\n";
+  for (int best_fit = 0; best_fit < 2; ++best_fit) {
+    std::string mode = best_fit ? "shortest fit" : "cursor";
+    WordAllocator allocator(64);
+    allocator.set_fence({8, 40});
+    allocator.set_best_fit(best_fit != 0);
+    size_t handed = 0;
+    bool outside = true;
+    for (int64_t address; (address = allocator.allocate_word()) >= 0; ++handed)
+      outside = outside && (address < 8 || address >= 40);
+    expect(outside && handed == 32, "allocator " + mode + " keeps out of the fence",
+           std::to_string(handed) + " words handed out");
+  }
+
+  // leave runs of 3, 5 and 9 words and ask for 4 on an even word
+  WordAllocator allocator(32);
+  for (uint32_t address = 0; address < 32; ++address) allocator.allocate_word();
+  for (uint32_t address : {2u, 3u, 4u, 10u, 11u, 12u, 13u, 14u, 20u, 21u, 22u, 23u, 24u, 25u, 26u, 27u, 28u})
+    allocator.release(address);
+  allocator.set_best_fit(true);
+  int64_t block = allocator.allocate_block(4, 0);
+  expect_equal(block, int64_t(10), "allocator shortest fit takes the 5-word run");
+  expect_equal(allocator.allocate_word(), int64_t(14), "allocator shortest fit puts a word in a single free word");
+}
+
+void test_fragmented_commits() {
+  std::cout << "-- commits after copy-on-write fragmentation\n";
+  TableSet first;
+  first.prefixes[0] = capacity_list("nested24", 262000);
+  first.prefixes[1] = first.prefixes[0];
+  Compiler compiler;
+  compiler.stage(first);
+  compiler.commit();
+  compiler.complete();
+
+  // move 140 source prefixes to new /24s ten times
+  Churn churn(compiler.current(), 140);
+  for (int change = 1; change <= 10; ++change) {
+    TableSet next = churn.change(compiler.current(), 0, 140, true);
+    FreeStats before = compiler.trie(0).free_stats();
+    std::string name = "fragmented change " + std::to_string(change);
+    StagedChange staged;
+    try {
+      staged = stage_checked(compiler, next);
+    } catch (const std::exception& error) {
+      expect(false, name + " lands", error.what());
+      return;
+    }
+    FreeStats after = compiler.trie(0).free_stats();
+    std::ostringstream line;
+    line << name << " lands in " << staged.commits << " commits (" << staged.relocations << " relocations, "
+         << staged.new_words << " words written), free words " << before.free_words << " to " << after.free_words
+         << ", largest free run " << before.largest_run << " to " << after.largest_run;
+    expect(staged.safe, line.str());
+  }
+  expect(walk_mismatches(compiler.trie(0).image(), compiler.trie(0).prefixes(), 100000, 140, nullptr) == 0,
+         "fragmented changes leave walks that match");
+
+  // ask for a longer free run than there is, so that a relocation commit goes first
+  TableSet next = churn.change(compiler.current(), 0, 140, true);
+  StagedChange staged;
+  try {
+    staged = stage_checked(compiler, next, 65536);
+  } catch (const std::exception& error) {
+    expect(false, "relocation before a change", error.what());
+    return;
+  }
+  FreeStats after = compiler.trie(0).free_stats();
+  expect(staged.safe && staged.relocations == 1,
+         "relocation before a change empties its window (" + std::to_string(staged.commits) + " commits, " +
+             std::to_string(staged.relocations) + " relocations, largest free run " +
+             std::to_string(after.largest_run) + ")");
+  expect(walk_mismatches(compiler.trie(0).image(), compiler.trie(0).prefixes(), 100000, 141, nullptr) == 0,
+         "relocated entries walk as before");
 }
 
 void test_meter() {
@@ -798,6 +876,8 @@ int main(int argc, char** argv) {
   test_trie_format();
   test_copy_on_write();
   test_commit_steps();
+  test_allocator();
+  test_fragmented_commits();
   test_capacity();
   if (!cases_dir.empty()) test_end_to_end(cases_dir, work);
   std::cout << passed << " passed, " << failed << " failed\n";
