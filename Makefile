@@ -117,7 +117,7 @@ model:
 
 # Release runs outside CI, side by side, each into its own log: both simulators, every seed, coverage,
 # the four-state and netlist runs, the full-size case, the long top-level cases and the ordering models
-FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-cases full-model full-use
+FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-cases full-churn full-model full-use
 
 full:
 	@echo "full: $(FULL_PARTS), logs in $(LOGS)/full-*.log"
@@ -153,6 +153,9 @@ full-model: full-prep
 full-cases: full-prep
 	@flow/run_logged.sh $@ $(LOGS)/$@.log tb/top/run_list.sh tb/top/full_cases.txt $(LOGS) $(JOBS) \
 	  | tee $(LOGS)/full-summary-cases.txt
+
+full-churn: full-prep
+	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) -C model churn | tee $(LOGS)/full-summary-churn.txt
 
 full-use: full-prep
 	@flow/run_logged.sh $@ $(LOGS)/$@.log $(MAKE) unit-use | tee $(LOGS)/full-summary-use.txt

@@ -377,7 +377,10 @@ The model owner writes the cases in ``tests/cases``. ``tb/top/ci_cases.txt`` lis
        reserve. The commit must complete and no frame may lose its decision. Outside CI (about 6 minutes).
      - C5
    * - ``full``
-     - 256K prefixes per trie at full line rate for more than one refill pass, outside CI.
+     - 262,144 prefixes per trie (nested24 and random32) at line rate for more than one refill pass. One
+       source and one destination prefix are flooded from both inspected ports while the walker refills them,
+       and three commits (prefixes removed, prefixes added on freed buckets, a reuse list) land in mid-traffic.
+       Every record and event is compared at the end. Outside CI.
      - DR-7
    * - ``sampler_flood``
      - Both inspected ports flood one prefix at line rate, so about 9 frames in 10 are meter drops. Nine transmit
@@ -758,4 +761,5 @@ Known issues
 - The PHY models ignore ``phy_rst_n``.
 - The SRAM bus contention check takes the controller's drive enables from the RTL hierarchy, so a netlist run
   does not check contention.
-- The ``full`` case has not been run. Its traffic lasts about 112 ms, which takes about two hours in Verilator.
+- The ``full`` case takes about two and a quarter hours in Verilator (102.6 ms at 12.7 us/s on a shared machine).
+  No check asserts that a refill met a packet operation in flight, and random24 is not run on the RTL.
