@@ -161,7 +161,7 @@ module header_sampler
   logic [15:0]           lane_data  [2];
   logic [4:0]            lane_index [2];
   logic [4:0]            burst_from [2];
-  logic [3:0][15:0]      tail       [2];
+  logic [7:0]            tail       [2][8];
   logic [31:0]           stamp      [2];
   logic [1:0]            reason     [2];
   logic [6:0]            length     [2];
@@ -199,7 +199,7 @@ module header_sampler
         lane_data[s]  <= '0;
         lane_index[s] <= '0;
         burst_from[s] <= '0;
-        tail[s]       <= '0;
+        for (int b = 0; b < 8; b++) tail[s][b] <= '0;
         stamp[s]      <= '0;
         reason[s]     <= '0;
         length[s]     <= '0;
@@ -233,7 +233,7 @@ module header_sampler
               lane_pending[s] <= kept[s];
             end
           end else begin
-            tail[s][byte_position[s][2:1]][8*byte_position[s][0] +: 8] <= drop_data[s];
+            tail[s][byte_position[s][2:0]] <= drop_data[s];
           end
 
           // close the sample
@@ -275,7 +275,7 @@ module header_sampler
       write_enable <= '0;
       written      <= '0;
       write_addr   <= slot[turn];
-      write_tail   <= tail[turn];
+      for (int lane = 0; lane < 4; lane++) write_tail[lane] <= {tail[turn][2 * lane + 1], tail[turn][2 * lane]};
       write_ninth  <= {cut[turn], length[turn], 20'b0, reason[turn], turn, 1'b0, stamp[turn]};
       write_low    <= lane_data[turn];
 
@@ -448,13 +448,11 @@ module header_sampler
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0][7:0] head_bytes;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      head_meta[2*lane]     = head_q[lane][8];
-      head_meta[2*lane+1]   = head_q[lane][17];
-      head_bytes[2*lane]    = head_q[lane][7:0];
-      head_bytes[2*lane+1]  = head_q[lane][16:9];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : head_lanes
+    assign head_meta[2*lane]    = head_q[lane][8];
+    assign head_meta[2*lane+1]  = head_q[lane][17];
+    assign head_bytes[2*lane]   = head_q[lane][7:0];
+    assign head_bytes[2*lane+1] = head_q[lane][16:9];
   end
 
   // Select the data word a cycle ahead of the masking. The head registers follow a new head

@@ -464,6 +464,8 @@ module sampler_tb;
 
   // Accesses placed cycle by cycle after the end of a reset. A read takes its value at the
   // fourth edge, so the read of cycle k has its address set three cycles earlier.
+  logic [31:0] trial_value;
+
   task automatic reset_trial(input bit tx_side, input int cycle, input bit write, output logic [31:0] value);
     @(negedge core_clk);
     host_read_addr = CONTROL;
@@ -488,10 +490,11 @@ module sampler_tb;
           #0.01 host_write = 1'b0;
         end else begin
           repeat (cycle) @(posedge core_clk);
-          #0.01 value = host_rdata;
+          #0.01 trial_value = host_rdata;
         end
       end
     join
+    if (!write) value = trial_value;
     if (write) begin
       #(200);
       read_register(CONTROL, value);
@@ -502,6 +505,8 @@ module sampler_tb;
   task automatic test_first_cycle(input bit tx_side);
     logic [31:0] read_value [8];
     logic [31:0] after_write [8];
+    logic [31:0] trial_read;
+    logic [31:0] trial_written;
     int          first_write, first_read;
     string       name;
     name = tx_side ? "transmit" : "core";
@@ -509,8 +514,11 @@ module sampler_tb;
     first_write = -1;
     first_read  = -1;
     for (int k = 0; k < 8; k++) begin
-      reset_trial(tx_side, k, 1'b0, read_value[k]);
-      reset_trial(tx_side, k, 1'b1, after_write[k]);
+      // Pass scalars, because Icarus drops a task output bound to an array element.
+      reset_trial(tx_side, k, 1'b0, trial_read);
+      reset_trial(tx_side, k, 1'b1, trial_written);
+      read_value[k]  = trial_read;
+      after_write[k] = trial_written;
       $display("  cycle %0d: read %08h, CONTROL after a disable write %08h", k, read_value[k], after_write[k]);
       check(read_value[k] === 0 || read_value[k] === 1, $sformatf("%s reset: read in cycle %0d returned %08h", name, k,
                                                               read_value[k]));
