@@ -169,10 +169,13 @@ harvest.
        After two changes of about 50,000 words on the full nested24 list, most free runs are 1 to 17 words
        long and start on either parity, and 1,446 of them are single words that only a root word can use.
      - medium
-     - Size each commit by placing it on a copy of the allocator, and split it again when it does not
-       place. Measure the copy-on-write reserve after a series of changes, not on a fresh build.
-     - A model test that applies the 140-prefix change ten times to nested24 at 262,000 prefixes and
-       stages every commit (not yet written). It fails at the sixth change today.
+     - Fixed. The compiler plans every commit on a copy of both tries with the previous commit's words freed,
+       and halves a commit until it places. Blocks take the shortest free run that holds them, and when a
+       trie's largest free run falls below 16,384 words a relocation commit rebuilds the entries of one
+       16,384-word window elsewhere, as an ordinary commit.
+     - ``make -C model test``: the 140-prefix change applied ten times to nested24 at 262,000 prefixes, every
+       commit staged, each lands in one commit (the old compiler failed at the sixth). ``make -C model churn``
+       (make full): 1,000 change sets land on each 256K list
    * - C2
      - No fault found in the walk. With children at base x 2 + 1 a walk still reads at most six words, five
        nodes and a leaf, or four nodes, a leaf whose tail fails and the covering leaf. The word at base x 2
@@ -241,7 +244,7 @@ harvest.
        the reuse list. While EVENT_COUNT is 1,024 or more the host reads at least 5,000 words in every 10 ms,
        under a third of the quad-SPI port's 1.6 M words a second. Every waiting counter is then drained within
        2.2 s, so at most 11.9 M x 2.3 s / 16,385 = 1,674 wraps fall together, and with 48 words of host
-       record reads that is 1,722 of 2,048. With a slower host each lost WRAP is counted exactly in LOST
+       record reads that is 1,722 of 2,048 (1,738 with the 64 words that record reads can take, row C16). With a slower host each lost WRAP is counted exactly in LOST
        words, and packet operations never wait.
      - ``stream_wrap_bursts`` of the meter unit testbench: the case on the left with no harvest loses no
        event (248 lost with the old reserve), the largest burst the duty allows (1,676 wraps and 16 record
@@ -316,6 +319,52 @@ harvest.
      - none
      - none needed
      - ``sram_pins`` in every top-level case, and the direction check of the SRAM controller
+   * - C15
+     - No fault found in the frame abort after a receive reset. At the 200 ppm clock limit a 1,518-byte frame
+       loses 0.3 of its 8 entries of lead, so a running receive side never causes an error byte. Error bytes
+       are counted over the whole frame, so no frame carries five. The TX_EN bound adds up to 13.25 byte times,
+       and 14.25 when the frame is already in its FCS.
+     - none
+     - none needed
+     - rxc_stop and reset_rx (``tx_abort`` and ``rx_reset_end``), and phase 11 of the frame unit testbench
+   * - C16
+     - The harvest duty said that host record reads take at most 48 words of the reserve. Reads already past
+       the check add up to 21 more, and the reserve step fills the FIFO with record reads to 2,064 words, so
+       they take up to 64 words. The reserve still holds the bound, 1,674 + 64 = 1,738 of 2,048 words.
+     - low
+     - Fixed in the specification (64 words, 1,738 of 2,048).
+     - The reserve step of the meter unit testbench (reads stop at 2,064 words)
+   * - C17
+     - The sampler did not build in Icarus: its tail-byte store and head-lane loop index packed arrays with
+       variables. The four-state run of vlan_padded and the Icarus half of the sampler unit testbench failed
+       at the build, and CI in Verilator did not see it.
+     - medium
+     - Fixed. The tail is an array of bytes, and the head lanes are a generate loop.
+     - The four-state run of make full, and the sampler unit testbench in Icarus (5,002 passed)
+   * - C18
+     - No fault found in the dropped-header sampler. Both ports offered 64-byte samples, their first bytes
+       meeting in one cycle now and then, while the host read and popped entries: 4,000 samples gave 1,539
+       entries and LOST 2,461, and every entry came back whole, in first-byte order, with its stamp. One
+       entry costs 189 SCLK cycles of host reads, so the host keeps at most 264,550 entries a second, 8.9% of
+       a two-port flood of dropped minimum frames.
+     - none
+     - none needed
+     - A line-rate stress in a scratch testbench, which two planted sampler faults fail (not in the
+       repository), and tests/cases/sampler_flood and sampler_full
+   * - C19
+     - The model description said that a relocation commit goes ahead of a change whenever a trie's largest
+       free run has fallen below 16,384 words. With seed 1 the relocations stop after about 800 of 1,000
+       change sets, because no window's entries place elsewhere any more. Changes still land.
+     - low
+     - Fixed in the model description, which states when relocations stop.
+     - make -C model churn with seeds 1, 2 and 3
+   * - C20
+     - No fault found in the commit split and the relocation. With seeds 1, 2 and 3, 1,000 change sets on
+       nested24 land in 1,240 to 1,289 commits (at most 6 for one change), no commit writes a word in use or in
+       its window, and the final walks equal the brute-force match.
+     - none
+     - none needed
+     - make -C model churn
 
 Faults found by tests
 ---------------------
@@ -420,3 +469,38 @@ row gives the case that showed it.
      - The monitor counts a frame cut inside a correct preamble as aborted, which is allowed only during a
        disturbance.
      - pll_stop (``tx_framing`` passes), and the ``abort`` planted fault
+   * - F12
+     - Sampling every frame that the forwarder discards. When the decision of a later frame arrives, every
+       frame ahead of it whose decision was lost is discarded at once, and copying 64 bytes of each held the
+       next forwarded frame: frame 1487 of the frame unit testbench left 4.42 us after it arrived.
+     - high
+     - Meter drops, decision time-outs and overruns are sampled. A lost decision without a time-out keeps the
+       one-step skip and is not sampled.
+     - Phase 9 of the frame unit testbench (latency), and its three time-out cases, whose samples are required
+   * - F13
+     - A sample shorter than 64 bytes wrote only its first lanes, so its time stamp and length, kept in the
+       ninth bits of every lane, would partly be those of the earlier entry in the same slot.
+     - medium
+     - At the end of a sample every remaining lane is written in one cycle, and bytes 56 to 63 are held in
+       registers until the end.
+     - The short-sample and cut steps of the sampler unit testbench
+   * - F14
+     - A clear moves the sampler's head pointer by up to 1,024 slots at once. Crossed to tx_clk as it is, its
+       gray code would change in many bits, and the write side could free slots still held.
+     - high
+     - The copy that crosses to tx_clk follows the head pointer one slot per core cycle. A full sampler is free
+       again 11.4 us after a clear.
+     - Structure only: the crossing check finds one source register per gray row. The CLEAR step of the
+       sampler unit testbench refills the sampler after a clear.
+   * - F15
+     - A reset of the transmit domain alone would clear the sampler's write pointer while the read side kept
+       its own, so the count and the slots to write would disagree.
+     - medium
+     - The sampler is reset by the AND of both domain resets on each side, so either reset empties it.
+     - The reset steps of the sampler unit testbench, and sampler_flood (nine transmit resets)
+   * - F16
+     - The EVENT_LO fix used the register file's write strobe above its declaration. Verilator accepted it,
+       but synthesis and every Icarus build failed.
+     - high
+     - Fixed by declaring the strobe first.
+     - make synth in CI, and every Icarus run

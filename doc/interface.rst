@@ -292,7 +292,8 @@ enabled, each offered sample is either kept as an entry or counted in SAMPLE_LOS
 core or the transmit domain empties the sampler, zeroes SAMPLE_LOST and restarts the time counter. While the
 sampler is in reset its registers read 0 and ignore writes. The sampler leaves reset two core cycles after
 both domains have, and the register file passes it each write a cycle after performing it, so a write
-performed in the first cycle after a core reset is applied. After a transmit reset alone, allow 50 ns before
+performed in the first cycle after a core reset is applied. A read in that first cycle returns 0, and reads
+return the values after reset (SAMPLE_CONTROL 1) from the next cycle on. After a transmit reset alone, allow 50 ns before
 you access the sampler.
 
 Host programming

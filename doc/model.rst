@@ -87,8 +87,11 @@ A relocation commit keeps the tables as they are and rebuilds some first-level e
 is an ordinary commit of new trie words and first-level entries, so the hardware sees nothing new. The compiler
 picks a window of 16,384 words whose entries take the fewest words to rebuild, builds those entries outside the
 window, and the window is one free run once the commit has completed. A relocation commit goes ahead of a change
-when a trie's largest free run has fallen below 16,384 words, and ahead of any entry that does not place alone. It
-must run while the free words still hold some long runs, because the relocated entries need room too.
+when a trie's largest free run has fallen below 16,384 words and the entries of some window place outside it, and
+ahead of any entry that does not place alone. It must run while the free words still hold some long runs, because
+the relocated entries need room too. After long churn no window may place elsewhere any more: with seed 1, 1,000
+change sets on nested24 stop relocating after about 800, and the compiler then goes on without relocations, with
+changes split into more commits.
 
 Note that the refill walker sets every record it passes to at most the burst of its profile in the active bank.
 Before the first commit that bank holds zero profiles, so you must write the initial records after the first

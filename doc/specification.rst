@@ -667,9 +667,9 @@ followed by a flood narrowed to the counters that the refill walker drains last.
 * A counter that wraps was below 16,384 after a refill no more than T + 0.1 s = 2.3 s earlier, and it has
   gained more than 16,384 counts since. All the wraps that can fall together in the reserve are therefore at
   most R x 2.3 s / 16,385 = 1,674 words.
-* Host record reads are written only below 2,048 words, so they take at most 48 words of the reserve, and the
-  reserve must hold 1,722 words. It holds 2,048, and the 326 spare words also cover the few drains in flight
-  when drains stop.
+* A host record read passes its check only below 2,048 words, and the reads already past it add at most 21
+  more, so record reads take at most 64 words of the reserve, and the reserve must hold 1,738 words. It holds
+  2,048, and the 310 spare words also cover the few drains in flight when drains stop.
 * The bound takes 16,385 counts a wrap, so it holds only for counters that the hardware itself brought past
   16,384. A record that you write must therefore leave both counters below 16,384.
 
