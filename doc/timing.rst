@@ -381,3 +381,22 @@ tristate register in its I/O cell, sharing the clock enable of the read data and
 Write data from the host is sampled on the rising edge inside the FPGA, half a period after the host launches
 it on the falling edge. The host data then has 10 ns minus its own clock-to-out, and the SCLK injection delay
 adds to its hold.
+
+Hold
+----
+
+nextpnr-ecp5 computes the earliest arrival of every path but reports only setup. ``flow/check_hold.py`` reads
+the earliest arrival at every endpoint that is launched and captured on the same clock edge from the detailed
+timing report of a routed design, and takes the hold time of the placed cell's pin from the speed 8 timing
+database (0.232 ns for a slice data input, 0.116 ns for a clock enable, up to 0.323 ns for an EBR port). It
+allows 0.3 ns of clock skew (assumed), because nextpnr does not model the clock network. ``flow/pnr.sh`` runs it
+on every place and route, and ``make seeds`` fails if it fails on any seed. The shortest path of every clock is
+a flip-flop fed from its neighbour in the same slice, with an earliest arrival of 0.639 ns, so the worst slack is
+0.108 ns. The figures of each run are in its run record.
+
+Three things remain unchecked. The skew of the global clock network is only the assumed 0.3 ns. nextpnr gives
+one route delay for each connection, so the earliest arrival uses the same route delay as setup. Paths between
+two clocks are bounded from above only, by the crossing check, because each of them ends in a synchronizer or a
+held value. At the I/O cells, hold is covered by the budgets above: the SRAM address and data hold at the SRAM
+and the read data hold at the input register, the RGMII receive window and transmit timing, and the host hold
+of the quad-SPI port.

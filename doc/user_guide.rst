@@ -256,4 +256,18 @@ bits, and write CONTROL bit 0. Arming takes effect only while both PLLs are lock
 Known issues
 ------------
 
-The README lists the known issues of each release with their figures and causes.
+These are the known issues of release 1.0 that a board or software team meets. The README gives each with its
+figure and the run that measured it.
+
+* A core reset, from the RESET register or a core PLL failure, that falls between the two writes of one meter
+  record leaves that record with its new word 0 and its old word 1, so its drop counter and peak tokens can be
+  one operation behind.
+* The RGMII receive window keeps about 0.24 ns of setup and hold at the worst corner on assumed tap and clock
+  network delays. Confirm the 18-tap setting on your board.
+* The quad-SPI output enable of the first read nibble has about 1.3 ns of margin on assumed pad figures.
+* The design has no MDIO master, so the PHYs run on their straps.
+* The watchdog lapses as early as 0.74 of WDOG_TIMEOUT when the on-chip oscillator runs fast.
+* The host can read out at most about 265,000 dropped-header samples a second, so during a flood most dropped
+  frames are counted in SAMPLE_LOST. Frames whose decision was lost without a time-out are not sampled.
+* A host that writes meter records at the port's full rate during a two-port flood of minimum frames would
+  need more of the meter SRAM than the 63 M accesses a second of the budget.
