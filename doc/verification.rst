@@ -746,13 +746,10 @@ Known issues
   of one bucket within a few cycles cannot happen at the top level, because the walker reaches each bucket once
   per pass.
 - ``watchdog_lapse`` lets the checker accept any frame sent in bypass, so frames that the meter dropped before
-  the lapse are not checked against their decisions.
-- ``header_sampler.sv`` does not build in Icarus 13, which stops at the byte store into ``tail`` with a variable
-  index ("Array index expressions must be constant here"). The sampler unit testbench in Icarus and every
-  top-level Icarus run, the four-state run among them, therefore fail at the build.
-- The interface leaves open what a sampler read returns in the first cycle after the sampler leaves reset (after
-  a transmit reset it asks you to wait 50 ns). The sampler returns 0 in that cycle and its reset values from the
-  next, so ``sampler_reset_access`` and the unit testbench accept either value in that one cycle.
+  the lapse are not checked against their decisions. For the same reason the sampler check accepts a frame that
+  the model drops but the box did not sample, in every case that sets a watchdog timeout or fails a PLL.
+- A sampler read in the first cycle after the sampler leaves reset returns 0, as the interface specification
+  states, but ``sampler_reset_access`` and the unit testbench accept 0 or the reset value in that one cycle.
 - The sampler checks cannot predict time-outs, overruns and CUT, so they allow them, and missing samples, in a
   case with a reset or an RXC stop without bounding their number. They do not model a POP or an entry read
   while samples arrive, and no case writes to the sampler in the first cycle after a core reset at the top

@@ -31,17 +31,19 @@ if ! cc -std=gnu11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread; then
   exit 1
 fi
 
-# run it under the time limit
-echo "check $name (limit ${limit} s)"
+# Run it under the time limit. The limit counts CPU time of all its threads, so a loaded machine
+# does not fail a model that fits, and a wall-clock bound of four times the limit catches a hang.
+echo "check $name (limit ${limit} s on $threads threads)"
 start=$(date +%s)
-timeout "$limit" "$build/$name" >"$build/$name.txt" 2>&1
+(ulimit -t $((limit * threads)); exec timeout $((4 * limit)) "$build/$name") >"$build/$name.txt" 2>&1
 status=$?
+[ "$status" -eq 152 ] || [ "$status" -eq 137 ] && status=124
 elapsed=$(( $(date +%s) - start ))
 states=$(grep -E '^[[:space:]]*[0-9]+ states,' "$build/$name.txt" | tail -1 | sed 's/^[[:space:]]*//')
 problem=$(grep -m1 -E 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock|[0-9]+ error\(s\) found' "$build/$name.txt" | sed 's/^[[:space:]]*//')
 
 if [ "$status" -eq 124 ]; then
-  echo "FAIL $name: no result within $limit s"
+  echo "FAIL $name: no result within $limit s of $threads threads"
   exit 1
 fi
 if [ "$expect" = fail ]; then

@@ -1419,6 +1419,7 @@ class Checker {
       inputs.decisions[side] = decisions_[side];
     }
     inputs.lossy = lossy_;
+    inputs.bypass = bypass_allowed_;
     check_sampler(stimulus_, results_, inputs,
                   [this](bool good, const std::string& group, const std::string& message) {
                     tally_.expect(good, group, message);

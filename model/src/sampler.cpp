@@ -322,7 +322,8 @@ class SamplerCheck {
         auto found = sampled[side].find(decision.first);
         if (found == sampled[side].end()) {
           ++missing;
-          if (!inputs_.lossy)
+          // A box in bypass passes the frames that the model drops, and samples none of them.
+          if (!inputs_.lossy && !inputs_.bypass)
             fail("sample_stream", "port " + std::to_string(2 * side) + " frame " + std::to_string(decision.first) +
                                       " is dropped by the model but never offered to the sampler");
         } else {
@@ -333,7 +334,7 @@ class SamplerCheck {
     out_ << "check: sampler.log " << offers_.size() << " samples offered (" << reasons[0] << " meter, " << reasons[1]
          << " time-out, " << reasons[2] << " overrun), " << dropped
          << " frames dropped by the model, " << missing << " of them not offered"
-         << (inputs_.lossy && missing ? " (allowed here)" : "")
+         << ((inputs_.lossy || inputs_.bypass) && missing ? " (allowed here)" : "")
          << (unidentified ? ", " + std::to_string(unidentified) + " cut samples too short to identify" : "") << "\n";
   }
 

@@ -48,6 +48,7 @@ struct SamplerInputs {
   std::array<std::vector<Bytes>, 2> frames;
   std::array<std::map<long, bool>, 2> decisions;
   bool lossy = false;
+  bool bypass = false;
 };
 
 using SamplerExpect = std::function<void(bool, const std::string&, const std::string&)>;
