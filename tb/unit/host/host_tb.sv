@@ -170,7 +170,8 @@ module host_tb;
     .kick_toggle, .arm_toggle, .force_bypass, .wdog_timeout,
     .sup_bypass, .sup_tx_pll_locked(sup_tx_locked), .sup_core_pll_locked(sup_core_locked),
     .sup_rx_alive, .sup_wdog_lapsed(sup_lapsed),
-    .cnt_port, .cnt_index, .cnt_value_a, .cnt_value_b
+    .cnt_port, .cnt_index, .cnt_value_a, .cnt_value_b,
+    .sample_read_addr(), .sample_rdata(32'h0), .sample_write(), .sample_write_addr(), .sample_wdata()
   );
 
   commit_seq commit (
@@ -546,7 +547,7 @@ module host_tb;
     expect_read(REG_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL reads zero");
     expect_read(REG_TRIE_DATA_LO, 32'h0, 32'hffff_ffff, "TRIE_DATA_LO reads zero");
     expect_read(REG_METER_CMD, 32'h0, 32'hffff_ffff, "METER_CMD reads zero");
-    expect_read(16'h0040, 32'h0, 32'hffff_ffff, "unmapped reads zero");
+    expect_read(16'h0060, 32'h0, 32'hffff_ffff, "unmapped reads zero");
     expect_read(REG_RULE_BASE, 32'h0, 32'hffff_ffff, "RULE reads zero");
     expect_read(16'h0108, 32'h0, 32'hffff_ffff, "counter slot 8 reads zero");
 
