@@ -12,7 +12,7 @@ cross the die:
 * The meter engine, the refill walker and the meter SRAM controller are on the right, next to the meter SRAM
   in banks 2 and 3.
 * The MACs, parsers, hold buffers and forwarders of both pairs are along the top, next to the PHYs in banks 0
-  and 1. The dropped-header sampler will join them there, with its EBRs in row 22.
+  and 1, and so is the dropped-header sampler, with its EBRs in row 22.
 * The register file, the commit sequencer, the quad-SPI target and the supervisor are left free. They settle
   between the units they connect.
 
@@ -45,33 +45,35 @@ a region, add its instance prefix to the table and check the placement picture o
      - 1 to 23
      - 2,460
      - 52
-     - ``pair_a``, ``pair_b``
-     - 6,692 LUT4 and carry, 5,709 FFs, 8 EBRs
-     - 29%
+     - ``pair_a``, ``pair_b``, ``sampler``
+     - 11,281 cells, 7,348 FFs, 40 EBRs
+     - 37%
    * - left
      - 1 to 66
      - 24 to 94
      - 4,225
      - 84
      - ``core.lookup``, ``trie_sram``
-     - 12,084 LUT4 and carry, 15,183 FFs, 22 EBRs
-     - 45%
+     - 17,163 cells, 15,419 FFs, 22 EBRs
+     - 46%
    * - right
      - 67 to 125
      - 24 to 94
      - 3,770
      - 72
      - ``core.meter``, ``core.refill``, ``meter_sram``
-     - 7,880 LUT4 and carry, 5,370 FFs, 8 EBRs
-     - 18%
+     - 8,076 cells, 5,622 FFs, 8 EBRs
+     - 19%
 
 The fill is the share of the region's flip-flop sites that its constrained flip-flops take. The script stops
 the run if any region is more than 60% full, or if a unit prefix matches no cell, because a renamed unit would
 otherwise lose its region without notice.
 
-The top region ends at row 23 so that it contains EBR row 22. The sampler needs 32 EBRs and about 2,000 LUT4
+The top region ends at row 23 so that it contains EBR row 22. The sampler takes 32 EBRs and about 1,500 LUT4
 on ``tx_clk`` and ``core_clk``, and it takes bytes from both forwarders. With the 8 EBRs of the pairs it uses 40
-of the 52 EBR sites, and the logic of the top region rises to about 44% of its sites. The left region is the
+of the 52 EBR sites in that row, so the hold buffers' EBRs can land far from their write logic (see the known
+issues in the README). The cell and flip-flop counts above are those that the script reported for the final
+netlist. The left region is the
 fullest, because the two banks of the 64-entry rule table take most of its flip-flops. The later peak-rate
 change grows the meter engine, the refill walker and the forwarders by a tenth at most, which the right and top
 regions hold with room to spare.
