@@ -127,6 +127,7 @@ full:
 
 # Build the shared inputs once before the parts start
 full-prep: synth
+	@mkdir -p $(LOGS)
 	$(MAKE) -C model
 
 full-ci: full-prep
