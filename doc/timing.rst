@@ -4,8 +4,8 @@ I/O timing budgets
 Every external interface is budgeted here at the pins of the FPGA and of the device on the other side. The
 figures marked *assumed* come from typical data sheets and the board plan, not from a measurement, and you
 must replace them with the figures of the parts that are fitted. nextpnr does not time pad-to-pad or
-clock-injection paths, so the FPGA pad and clock-network delays below are assumed too. The routed fabric
-delays next to the I/O cells come from the first full place and route (seed 1).
+clock-injection paths, so the FPGA pad and clock-network delays below are assumed too. Each routed fabric
+delay next to the I/O cells names the place and route it comes from.
 
 Common figures
 --------------
@@ -341,8 +341,8 @@ that turns the pads on.
      - assumed
    * - Fabric register to the IO pad
      - 
-     - 5.53 ns
-     - routed, seed 1, through the inverter that has since been removed
+     - 2.40 ns
+     - routed, worst of the four seeds of release 1.0 (it includes the clock to Q once more)
    * - Register clock to pad (``t_out``)
      - 4.5 ns
      - 4.5 ns
@@ -357,7 +357,7 @@ that turns the pads on.
      - assumed
    * - Slack
      - 7.3 ns
-     - 1.3 ns
+     - 4.4 ns
      -
 
 .. list-table:: Quad-SPI read slack before and after the move
@@ -367,16 +367,17 @@ that turns the pads on.
      - Fabric registers
      - Read data in the I/O cells
    * - Nibble 0 of the first word of each read (output enable)
-     - 1.3 ns
-     - 1.3 ns
+     - 1.3 ns (through an inverter)
+     - 4.4 ns (routed, release 1.0)
    * - Every other nibble (read data)
      - 1.9 ns (routed 4.87 ns)
      - 7.3 ns
 
 The host hold is met by the shortest path, t_out,min plus the board, 3.2 ns even with no SCLK delay at all,
-against a hold of 1.0 ns (assumed). The output enable keeps its 1.3 ns until the next place and route
-measures the path without the inverter. It would gain as much as the read data only if each pad had its own
-tristate register in its I/O cell, sharing the clock enable of the read data and the CS_N clear.
+against a hold of 1.0 ns (assumed). Without the inverter the routed path from the enable register to the
+tristate inputs of the four pads is 1.19 to 2.40 ns on the four seeds of release 1.0, which leaves the output
+enable 4.4 ns. It would gain as much as the read data only if each pad had its own tristate register in its
+I/O cell, sharing the clock enable of the read data and the CS_N clear.
 
 Write data from the host is sampled on the rising edge inside the FPGA, half a period after the host launches
 it on the falling edge. The host data then has 10 ns minus its own clock-to-out, and the SCLK injection delay

@@ -264,7 +264,6 @@ figure and the run that measured it.
   one operation behind.
 * The RGMII receive window keeps about 0.24 ns of setup and hold at the worst corner on assumed tap and clock
   network delays. Confirm the 18-tap setting on your board.
-* The quad-SPI output enable of the first read nibble has about 1.3 ns of margin on assumed pad figures.
 * The design has no MDIO master, so the PHYs run on their straps.
 * The watchdog lapses as early as 0.74 of WDOG_TIMEOUT when the on-chip oscillator runs fast.
 * The host can read out at most about 265,000 dropped-header samples a second, so during a flood most dropped
