@@ -333,7 +333,12 @@ taken. ``timeout_sample`` also feeds the watchdog restart term in the same cycle
 A FIFO word is written on the edge that advances the write pointer, and the reader sees that pointer two of its
 own edges later at the earliest. The word is therefore at least two destination periods old when it is used.
 The frame data of the hold buffers are in EBR, whose ports have no timing arc between them. The reader fetches
-only slots below the synchronized write pointer, so no slot is read in the cycle in which it is written. Note
+only slots below the synchronized write pointer, so no slot is read in the cycle in which it is written. A hold
+buffer registers the write address, data and enable one cycle ahead of its EBR, because the EBR can be placed
+far from the write logic. Its gray write pointer advances from that registered stage, on the edge that writes
+the word, so the rule above still holds. The register adds one receive cycle (8 ns) between the arrival of a
+byte and its release to the reader. In simulation the hold buffer stops the run if the published pointer differs from the count of stored
+words, or if a slot is fetched before its word is stored. Note
 that two readers sample a FIFO output every cycle instead of only when it is valid. These are the forwarder's
 decision comparison (``dec_match``, ``dec_older``) and the hold buffer's head-frame registers
 (``head_status``, ``head_next``). While the FIFO is empty they can capture a word that is being written, and

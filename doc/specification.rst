@@ -340,8 +340,10 @@ entries ahead, so the forwarder never runs out of entries while the receive side
 finds no entry is sent as an error byte, with TX_EN and TX_ER asserted. On the fourth error byte of a frame the
 forwarder ends the frame with that byte, counts it as sent and discards whatever of the frame arrives later.
 A stopped RXC therefore ends the frame being sent at most 4 byte times after the bytes received before the
-stop run out. The frame does not wait for the supervisor, which needs about 7 us (64 oscillator cycles plus
-one beacon half period of 64 RXC cycles) to see the stopped clock and reset the port.
+stop run out. Note that the last byte before the stop reaches the reader only when RXC returns, because the
+hold buffer writes each byte into its EBR one RXC edge after it arrives. The frame does not wait for the
+supervisor, which needs about 7 us (64 oscillator cycles plus one beacon half period of 64 RXC cycles) to see
+the stopped clock and reset the port.
 
 A receive reset flushes the hold buffer and ends the frame being sent with an error byte. TX_EN is low at the
 partner port's pins within 15 byte times (120 ns) of the reset, derived as follows.

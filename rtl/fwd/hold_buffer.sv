@@ -213,24 +213,52 @@ module hold_buffer
     end
   end
 
+  // Register the store ahead of the EBR, which can be placed far from the write logic. The
+  // published pointer follows the stored one, so no entry crosses before its word is written.
+  logic                  store_enable;
+  logic [DEPTH_LOG2-1:0] store_address;
+  logic [17:0]           store_entry;
+
   always_ff @(posedge wclk) begin
-    if (write_enable) storage[write_ptr[DEPTH_LOG2-1:0]] <= write_entry;
+    store_address <= write_ptr[DEPTH_LOG2-1:0];
+    store_entry   <= write_entry;
+  end
+
+  always_ff @(posedge wclk) begin
+    if (store_enable) storage[store_address] <= store_entry;
   end
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
-      write_ptr  <= '0;
-      write_gray <= '0;
-      in_frame   <= 1'b0;
+      write_ptr    <= '0;
+      write_gray   <= '0;
+      store_enable <= 1'b0;
+      in_frame     <= 1'b0;
     end else begin
-      if (write_enable) begin
-        write_ptr  <= write_ptr + 1'b1;
-        write_gray <= to_gray(write_ptr + 1'b1);
-      end
+      store_enable <= write_enable;
+      if (write_enable) write_ptr <= write_ptr + 1'b1;
+      if (store_enable) write_gray <= to_gray(write_ptr);
       if (frame_start)                  in_frame <= room_for_byte && end_room;
       else if (end_push || frame_end)   in_frame <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // count the stored words
+  logic [DEPTH_LOG2:0] stored_count;
+
+  always @(posedge wclk or negedge wrst_n) begin
+    if (!wrst_n)           stored_count <= '0;
+    else if (store_enable) stored_count <= stored_count + 1'b1;
+  end
+
+  // check the published pointer
+  always @(posedge wclk) begin
+    if (from_gray(write_gray) != stored_count)
+      $fatal(1, "hold_buffer: write pointer %0d published with %0d words stored",
+             from_gray(write_gray), stored_count);
+  end
+`endif
 
   // fetch ahead of the engine
   logic [17:0]              read_data, read_data_q;
@@ -252,6 +280,19 @@ module hold_buffer
   always_ff @(posedge rclk) begin
     if (fetch) read_data <= storage[read_ptr[DEPTH_LOG2-1:0]];
   end
+
+`ifndef SYNTHESIS
+  // Check that every fetch reads a stored word. The count is read across the clocks, which
+  // only a simulation can do.
+  logic [DEPTH_LOG2:0] fetch_distance;
+
+  assign fetch_distance = stored_count - read_ptr - 1'b1;
+
+  always @(posedge rclk) begin
+    if (fetch && fetch_distance >= (DEPTH_LOG2 + 1)'(DEPTH))
+      $fatal(1, "hold_buffer: slot %0d fetched with %0d words stored", read_ptr, stored_count);
+  end
+`endif
 
   always_ff @(posedge rclk) begin
     read_data_q <= read_data;
