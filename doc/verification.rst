@@ -410,7 +410,9 @@ clock and a 90 MHz core clock. Samples enter a byte per transmit cycle on each p
 Register accesses are made as the register file makes them: the address is held for four core cycles and the
 value taken at the fourth edge, and a write strobe lasts one core cycle. Every read of an entry is compared with
 the expected head field by field (INFO, STAMP, DATA0 to DATA15). Stamps are compared with the bench's transmit
-cycle count at each first byte, with one offset per reset.
+cycle count at each first byte, with one offset per reset. On every transmit cycle the bench also checks that
+each port's byte position is 0 while no sample is being received, because a new sample starts from that
+register without a select.
 
 .. list-table::
    :header-rows: 1
@@ -702,12 +704,12 @@ CI cases took 287 s four at a time, and ``drain_reserve`` takes about 6 minutes,
    * - Planted faults in the testbench checks
      - all eleven caught, and ``lost_sram_edge`` caught when it was added (run alone)
    * - Sampler unit testbench, Verilator
-     - 5,002 passed, 0 failed. A read in the first cycle after a core or transmit reset returned 0 and writes
+     - 5,003 passed, 0 failed. A read in the first cycle after a core or transmit reset returned 0 and writes
        were applied from cycle 2
    * - Sampler unit testbench, broken copies
      - all three detected (5, 4 and 2,132 failures against 0)
    * - Sampler unit testbench, Icarus
-     - not run, the sampler does not build in Icarus 13 (see Known issues)
+     - 5,003 passed, 0 failed
    * - Planted faults in the sampler and host checks, each in a copy of the design
      - all caught: a stamp one cycle late on port 2 (``sampler``), refusals of port 2 not counted (``sampler``,
        LOST read), byte 20 of every sample flipped in the forwarder (``sample_stream``), sampler read data reset

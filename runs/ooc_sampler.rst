@@ -36,7 +36,12 @@ Full flags from marks of the read pointer       1,512     1,591       153.33    
 Byte path independent of the allocation         1,523     1,593       190.48      166.14
 Final, per-clock targets, seed 1                1,523     1,593       190.48      166.14
 Final, per-clock targets, seed 2                1,523     1,593       192.09      171.41
+Drop streams registered at the input, seed 1    1,540     1,652       189.90      172.50
+Drop streams registered at the input, seed 2    1,540     1,652       196.58      169.12
 ==============================================  ========  ==========  ==========  ========
+
+The last two rows were run with ``flow/ooc.sh`` itself (``SEED=1`` and ``SEED=2``), so both clocks had
+the 166.7 MHz target.
 
 Figures are in MHz. LUTs are ``TRELLIS_COMB`` cells. Every run uses 32 EBRs and no multipliers.
 On seed 1 the per-clock run placed the netlist exactly as the run before it, so its figures are
@@ -67,6 +72,31 @@ two cycles later, which errs only towards full.
 The next limit was the byte path, which still waited for the allocation decision (6.5 ns).
 A port now collects every sample that it opens and only writes it when the sample was kept. The
 allocation decides only the slot, the kept flag and the LOST count.
+
+In the whole design the byte path still missed ``tx_clk`` (117.1 MHz on the worst seed), although it met
+190 MHz here. There the sampler's logic spreads between the forwarders of the two pairs, and the failing
+paths ran from a flip-flop feeding the take-byte logic through the open decision and the byte position
+select to the clock enables of the byte registers (8.0 to 8.5 ns, with three routes of 1.0 to 1.8 ns).
+Two changes shorten them. The drop streams are now registered at
+the sampler, and the stamp is taken from a copy of the time counter one cycle old, so a stamp is still the
+time of the cycle in which the forwarder presented the first byte. The byte position also returns to 0
+when a sample closes, so a new sample starts from the position register and the select on the open
+decision is gone. Every sampler behaviour is unchanged, one transmit cycle later. Out of context the figures
+stay near 190 MHz because this run has no distant forwarders.
+
+With both changes the whole design was placed and routed again on the two seeds that had missed
+(``make synth``, then ``make pnr SEED=2`` and ``SEED=4``, floorplan regions on). Every clock met its target,
+and the routed hold and crossing checks passed. The worst ``tx_clk`` paths are now in the pair datapaths,
+not in the sampler. Seeds 1 and 3 were not rerun.
+
+=========  ===========  ==========
+Seed       Before       After
+=========  ===========  ==========
+2          117.1        143.58
+4          117.5        135.80
+=========  ===========  ==========
+
+Figures are ``tx_clk`` in MHz, target 125 MHz.
 
 Not checked
 -----------

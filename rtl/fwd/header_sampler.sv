@@ -89,6 +89,34 @@ module header_sampler
     end
   end
 
+  // Register the drop streams at the sampler, because its logic is placed between the forwarders
+  // of both pairs and the routes from them are long. The stamp is taken from the time counter a
+  // cycle late to match, so it stays the cycle in which the forwarder presented the first byte.
+  logic [1:0]      drop_valid_q, drop_first_q, drop_last_q, drop_cut_q;
+  logic [1:0][7:0] drop_data_q;
+  logic [1:0][1:0] drop_reason_q;
+  logic [31:0]     time_delayed;
+
+  always_ff @(posedge tx_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      drop_valid_q  <= '0;
+      drop_first_q  <= '0;
+      drop_last_q   <= '0;
+      drop_cut_q    <= '0;
+      drop_data_q   <= '0;
+      drop_reason_q <= '0;
+      time_delayed  <= '0;
+    end else begin
+      drop_valid_q  <= drop_valid;
+      drop_first_q  <= drop_first;
+      drop_last_q   <= drop_last;
+      drop_cut_q    <= drop_cut;
+      drop_data_q   <= drop_data;
+      drop_reason_q <= drop_reason;
+      time_delayed  <= time_count;
+    end
+  end
+
   // read pointer from the core side
   logic [SLOTS_LOG2:0] read_gray;
   logic [SLOTS_LOG2:0] read_ptr_tx;
@@ -113,7 +141,7 @@ module header_sampler
   logic                full, one_left;
 
   always_comb begin
-    start     = drop_valid & drop_first;
+    start     = drop_valid_q & drop_first_q;
     accept[0] = start[0] && enable_tx && !busy[0] && !full;
     accept[1] = start[1] && enable_tx && !busy[1] && !full && !(accept[0] && one_left);
     refuse    = start & ~accept & {2{enable_tx}};
@@ -173,15 +201,14 @@ module header_sampler
   logic turn;
 
   // Collect a refused sample too, but write nothing of it, so the byte path does not wait for
-  // the allocation.
+  // the allocation. The position returns to 0 when a sample closes, so a new sample starts from
+  // the register without a select on open.
   logic [1:0] open, take_byte;
-  logic [6:0] byte_position [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      open[s]          = start[s] && !busy[s];
-      take_byte[s]     = drop_valid[s] && (open[s] || receiving[s]);
-      byte_position[s] = open[s] ? 7'd0 : position[s];
+      open[s]      = start[s] && !busy[s];
+      take_byte[s] = drop_valid_q[s] && (open[s] || receiving[s]);
     end
   end
 
@@ -217,35 +244,36 @@ module header_sampler
           receiving[s] <= 1'b1;
           kept[s]      <= accept[s];
           slot[s]      <= alloc_ptr[SLOTS_LOG2-1:0] + SLOTS_LOG2'(s == 1 && accept[0]);
-          stamp[s]     <= time_count;
-          reason[s]    <= drop_reason[s];
+          stamp[s]     <= time_delayed;
+          reason[s]    <= drop_reason_q[s];
         end
 
         // collect bytes, lanes 0 to 27 as they complete and 28 to 31 at the end
         if (take_byte[s]) begin
-          position[s] <= byte_position[s] + 1'b1;
-          if (byte_position[s] < 7'(2 * TAIL_LANE)) begin
-            if (!byte_position[s][0]) begin
-              byte_low[s] <= drop_data[s];
+          position[s] <= position[s] + 1'b1;
+          if (position[s] < 7'(2 * TAIL_LANE)) begin
+            if (!position[s][0]) begin
+              byte_low[s] <= drop_data_q[s];
             end else begin
-              lane_data[s]    <= {drop_data[s], byte_low[s]};
-              lane_index[s]   <= byte_position[s][5:1];
+              lane_data[s]    <= {drop_data_q[s], byte_low[s]};
+              lane_index[s]   <= position[s][5:1];
               lane_pending[s] <= kept[s];
             end
           end else begin
-            tail[s][byte_position[s][2:0]] <= drop_data[s];
+            tail[s][position[s][2:0]] <= drop_data_q[s];
           end
 
           // close the sample
-          if (drop_last[s]) begin
+          if (drop_last_q[s]) begin
             receiving[s]   <= 1'b0;
+            position[s]    <= '0;
             end_pending[s] <= open[s] ? accept[s] : kept[s];
-            length[s]      <= byte_position[s] + 1'b1;
-            cut[s]         <= drop_cut[s];
-            if (byte_position[s] >= 7'(2 * TAIL_LANE)) begin
+            length[s]      <= position[s] + 1'b1;
+            cut[s]         <= drop_cut_q[s];
+            if (position[s] >= 7'(2 * TAIL_LANE)) begin
               burst_from[s] <= 5'(TAIL_LANE);
             end else begin
-              burst_from[s] <= byte_position[s][5:1] + 5'(byte_position[s][0]);
+              burst_from[s] <= position[s][5:1] + 5'(position[s][0]);
             end
           end
         end

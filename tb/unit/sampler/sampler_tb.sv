@@ -43,6 +43,19 @@ module sampler_tb;
   int passed = 0;
   int failed = 0;
 
+  // Check the byte position rests at 0 between samples. The sampler starts a new sample from
+  // the register without a select, so a stale position would misplace every byte.
+  int position_errors = 0;
+
+  always @(posedge tx_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!dut.receiving[s] && dut.position[s] != 0) begin
+        if (position_errors < 3) $display("position %0d of port %0d at %0d ns between samples", dut.position[s], 2 * s, $time);
+        position_errors++;
+      end
+    end
+  end
+
   task automatic check(input bit good, input string what);
     if (good) begin
       passed++;
@@ -565,6 +578,7 @@ module sampler_tb;
     test_reset(1'b0);
     test_first_cycle(1'b0);
     test_first_cycle(1'b1);
+    check(position_errors == 0, $sformatf("byte position at 0 between samples, %0d cycles off", position_errors));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
