@@ -11,8 +11,8 @@ LPF   := constraints/mastiff.lpf
 DEVICE := --85k --package CABGA381 --speed 8
 
 # Seed of record and the three others that the release runs
-SEED  := 1
-SEEDS := $(SEED) 2 3 4
+SEED  := 2
+SEEDS := $(SEED) 1 3 4
 SEED_JOBS ?= 2
 
 PACKAGES := rtl/pkg/mastiff_pkg.sv $(filter-out rtl/pkg/mastiff_pkg.sv,$(sort $(wildcard rtl/*/*_pkg.sv)))
