@@ -504,3 +504,29 @@ row gives the case that showed it.
      - high
      - Fixed by declaring the strobe first.
      - make synth in CI, and every Icarus run
+   * - F17
+     - In the release place and route ``rgmii_rxc[2]`` missed 125 MHz on seeds 1, 3 and 4 (119.2 to 122.7 MHz) on
+       paths from pair B's frame-end queue into its hold-buffer EBR, which shares EBR row 22 with the sampler's
+       32 EBRs and lands far from its write logic.
+     - high
+     - The storage write is registered before the EBR, and the write pointer that crosses to the read side
+       advances from that stage. Two simulation checks stop the run if an entry is published or fetched before
+       its word is stored.
+     - runs/2026-12-21-pnr-timing-fix.rst (every receive clock above 141 MHz on all four seeds); the two checks
+       in the frame unit testbench, each seen to fail on a planted fault
+   * - F18
+     - In the release place and route ``tx_clk`` missed 125 MHz on seeds 2 and 4 (117.1 and 117.5 MHz) inside the
+       sampler, from the logic that takes bytes to the enable of its byte counter, across the top region.
+     - high
+     - The drop streams of both forwarders are registered at the sampler, the time stamp comes from the time
+       counter one cycle old, and the byte position restarts when a sample closes.
+     - runs/2026-12-21-pnr-timing-fix.rst (seeds 2 and 4 meet every clock); the sampler unit testbench checks
+       the position between samples
+   * - F19
+     - After F17 and F18, seed 1 misses ``tx_clk`` by 0.1 MHz in pair B's return buffer, and seed 3 misses
+       ``core_clk`` at 89.4 MHz on a path from the event FIFO's EBR, placed in row 22 far from the meter engine,
+       to the register file.
+     - medium
+     - Open. The committed seed is 2, which meets every clock, as does seed 4. Constraining the event FIFO's
+       EBRs to the right region and shortening the return buffer's frame-end path are the next steps.
+     - runs/2026-12-21-pnr-timing-fix.rst
