@@ -259,6 +259,8 @@ Known issues
 These are the known issues of release 1.0 that a board or software team meets. The README gives each with its
 figure and the run that measured it.
 
+* The netlist of release 1.0 misses one clock on each of its four place and route seeds. A later commit meets
+  every clock on the committed seed (2) and on seed 4, so build the bitstream from that seed.
 * A core reset, from the RESET register or a core PLL failure, that falls between the two writes of one meter
   record leaves that record with its new word 0 and its old word 1, so its drop counter and peak tokens can be
   one operation behind.
