@@ -9,7 +9,8 @@ aging walker sweeps all 512K buckets every 100 ms, a quad-SPI host port loads ta
 harvests counters, and a supervisor on the on-chip oscillator bypasses the box within 1 ms of a PLL, clock or
 watchdog failure.
 
-The design is described in `doc/specification.rst` and, at the ports and registers, in `doc/interface.rst`.
+The design is described in `doc/specification.rst` and, at the ports and registers, in `doc/interface.rst`. A
+board and software team starts from `doc/user_guide.rst`.
 
 ## Building and testing
 
@@ -19,16 +20,18 @@ The test command is
 
 It installs the Debian packages it needs, checks that the FPGA tools are present, and runs `make ci UNIT_SIM=verilator`:
 Verilator lint of the whole design, the unit testbenches, the reference model's tests (including the three 256K-prefix
-capacity lists), the pin and stamp checks, the 15 short top-level cases against the reference model, the planted
-faults of `tests/mutations.tsv`, synthesis, packing for the device and the structural clock-crossing check.
+capacity lists), the pin, hold-check and stamp tests of the flow, the short top-level cases of `tb/top/ci_cases.txt`
+against the reference model, the planted faults of the testbench and of `tests/mutations.tsv`, synthesis, packing for
+the device and the structural clock-crossing check.
 
 | Target | What it runs |
 |---|---|
 | `make ci` | the CI set above (`UNIT_SIM=all` adds Icarus to the unit tests) |
-| `make pnr` | place and route on the committed seed, timing, I/O register and routed crossing checks, bitstream |
-| `make seeds` | the committed seed and seeds 2, 3 and 4 side by side, with a summary |
+| `make pnr` | place and route on the committed seed inside the floorplan regions, timing, hold, I/O register and routed crossing checks, bitstream |
+| `make seeds` | the committed seed (2) and seeds 1, 3 and 4 side by side, with a summary |
 | `make model` | the two Murphi ordering models (rumur), outside CI |
-| `make full` | the release runs: both simulators, every seed, coverage, four-state run, netlist smoke, the full-size case and the ordering models |
+| `make unit-use` | resource use of each unit of the requirements' table, from a synthesis that keeps the hierarchy |
+| `make full` | the release runs side by side: CI with both simulators, every seed, coverage, the four-state run, the netlist smoke case, the full-size case, the long cases of `tb/top/full_cases.txt`, the compiler churn test, the ordering models and the resource use |
 
 Tools: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12,
 python3, and rumur 2025.02.02 from Debian for `make model`. `build/` holds every generated file. Each stage is
@@ -51,54 +54,79 @@ redone when the content of its inputs changes (`flow/stamp.sh`).
 
 ## Status
 
-Figures name the commit of the design they were made from. The CI figures come from `bash .ci/run` in a fresh clone of
-commit 2290a2b (24 minutes on a loaded machine), whose pack stage failed on a false error of the I/O register check
-that commit 7ec7e65 corrects; synthesis, pack and the crossing check were then repeated in that clone at 7ec7e65
-and passed. The place-and-route figures are in `runs/2026-12-20-pnr-release.rst`.
+Release 1.0 is commit 42e583f. Its figures come from one `make full` in a fresh clone of that commit with an empty
+`build/`, on 2026-12-21, recorded in `runs/2026-12-21-release-1.0.rst`. Later commits change documents, the
+`make full` log folder, the committed seed and the two timing fixes named in the Open table, whose own runs are
+named there. Where a figure comes from another run, the table says so.
 
 ### Met
 
 | Requirement | Figure | Commit, run |
 |---|---|---|
-| Every port on its ball and I/O standard | 196 ports on 196 balls in banks 0, 1 (2.5 V), 2, 3, 6, 7 (1.8 V) and 8 (3.3 V); the pin check fails on `tests/cases/pins_bad.lpf` | 2290a2b, CI |
-| I/O registers in the I/O cells | all SRAM address, control, data and clock pins, all RGMII pins (receive with a 90-tap input delay) and the quad-SPI read data | 7ec7e65, pack and the four routed designs of 2290a2b |
-| Trie capacity, three 256K-prefix lists within 448K words, walks of at most six reads | nested /24-heavy 452,876, random /24 374,610, random /32 379,862 words; worst walk 4, 4 and 6 reads | e8ae7bb, `make -C model test` |
-| Self-checking top-level testbench against the reference model | 15 of 15 CI cases pass in Verilator (short frames, stalls, errors, resets and drifting clocks), 14,963 to 33,258 model checks each; five planted faults in the testbench's own checks are caught | 2290a2b, CI |
-| 4 us from first bit in to first bit out, at 64 and 1,518 bytes under load | worst 1.77 us (short frames) and 2.01 us (1,518 bytes) in the `latency` case | 2290a2b, CI |
-| Refill pass of exactly 9,000,000 core cycles | two full passes of exactly 9,000,000 cycles with intervals of 17 or 18 in the walker unit test; every refill of the CI cases within 8 cycles of its slot | 2290a2b, CI |
-| Unit testbenches | frame 4,584, host 2,026, lookup 17,008 and walker 1,631,121 checks, 0 failed (Verilator); meter engine 133,003 checks in Verilator and 111,753 in Icarus | 2290a2b, CI; meter engine fc22b97 |
-| Reference model tests and independent model tests | 144 passed and 42 passed, 0 failed | 2290a2b, CI |
-| Planted faults in the design and constraints | 4 of 4 caught (`tests/mutations.tsv`) | 2290a2b, CI |
-| Every clock crossing listed and synchronized | 113 of 113 rows of `constraints/crossings.tsv` found in the packed netlist and within their bounds in each routed design, and a list with one row removed is caught | 7ec7e65 (pack), 2290a2b (routed) |
-| Ordering models of the meter pipeline and the table commit | 1,049,552 and 6,724,206 states, no error, drain and completion proved; 9 planted faults refused | 2f93e64, `make model` (`murphi/results.rst`) |
-| Smoke test on the synthesized netlist | `vlan_padded`: 280 of 280 transmit, host and event lines equal to the RTL run | 76070d4, `runs/2026-12-20-netlist-smoke.rst` |
-| Four-state run after reset | `vlan_padded` in Icarus: no unknown control output, 11,108 model checks passed | 34e2b6c, fresh clone |
-| Line coverage of the RTL by the CI cases | 97.2% of 1,963 Verilator line points, every case passing its checks, lowest file `supervisor.sv` at 90.9% | 346ed80 (its RTL differs from the landed one only by the FIFO read-reset term reverted in 41efb9c), `tb/top/coverage.sh` in a fresh clone |
-| Every clock meets its target on the committed seed and at least one other, all four reported | seeds 1, 3 and 4 meet every clock (`core_clk` 97.7, 100.3, 100.4 MHz against 90; `tx_clk` 129.6, 130.5, 142.8 MHz against 125); seed 2 misses `tx_clk` at 117.2 MHz. 28,883 LUTs (34.5%), 27,275 flip-flops, 38 EBRs, 196 I/O, no multipliers; all four bitstreams pack | 2290a2b, `make seeds` |
+| Every port on its ball and I/O standard | 196 ports on 196 balls in banks 0, 1 (2.5 V), 2, 3, 6, 7 (1.8 V) and 8 (3.3 V); the pin check fails on `tests/cases/pins_bad.lpf` | 42e583f, release run (CI part) |
+| I/O registers in the I/O cells | all SRAM address, control, data and clock pins, all RGMII pins (receive with an 18-tap input delay) and the quad-SPI read data, on each of the four routed designs | 42e583f, release run (seeds) |
+| Every clock crossing listed, synchronized and bounded | 120 of 120 rows of `constraints/crossings.tsv` (the sampler's included) in the packed netlist and within their routed bounds on all four seeds; a list with a row removed is caught | 42e583f, release run |
+| Hold on every same-clock path, as far as nextpnr's delays allow | 75,026 endpoints on each of the four routed designs, none failing with 0.3 ns of assumed clock skew; worst slack 0.042 ns (RGMII input cells) and 0.108 ns in the fabric; `tests/cases/hold_bad` is caught | 42e583f, release run (seeds) |
+| Trie capacity, three 256K-prefix lists within 448K words, walks of at most six reads | nested /24-heavy 452,876, random /24 374,610, random /32 379,862 words; worst walk 4, 4 and 6 reads | 42e583f, release run (model tests) |
+| Prefix changes land while traffic flows, also after fragmentation | the 140-prefix change applied ten times to nested24 at 262,000 prefixes lands in one commit each (the old compiler failed at the sixth); 1,000 change sets land on each 256K list (`make -C model churn`) | 42e583f, release run |
+| Self-checking top-level testbench against the reference model | 22 of 22 CI cases pass in Verilator (8,029 to 91,088 model checks each), and 6 of the 7 long cases of `make full` (`pll_stop` fails, see Open); 12 planted faults in the testbench's own checks are caught | 42e583f, release run |
+| 4 us from first bit in to first bit out, at 64 and 1,518 bytes under load | worst 1.89 us (short frames) and 2.02 us (1,518 bytes) in `latency` | 42e583f, release run |
+| Refill pass of exactly 9,000,000 core cycles | two full passes of exactly 9,000,000 cycles, intervals of 17 or 18, in the walker unit test | 42e583f, release run |
+| Dropped-header sampler, 1,024 x 64 bytes | `sampler_flood`: both ports drop at line rate through nine transmit resets, 1,024 entries read back and equal to the model field by field, 316 samples counted in LOST; `sampler_full` compares all 65,536 data bytes; unit testbench 5,002 checks in Verilator and Icarus, three broken copies caught | 42e583f, release run |
+| No host access lost or applied twice | `host_flood`: back-to-back trie and meter accesses during a line-rate flood, every word and record read back equal to the model, nothing refused; `host_refused`: a 17th REUSE refused and flagged with no effect; host unit testbench 4,894 (Icarus) and 5,128 (Verilator) checks | 42e583f, release run |
+| Counter events exact with a host that meets the harvest duty (500,000 words a second while EVENT_COUNT is 1,024 or more) | meter unit testbench: the review's narrowed flood loses no event, 4,096 wraps with no harvest lose exactly what the LOST words count; `event_overflow` reaches the full FIFO and LOST words at the top level; harvest simulation at the duty loses none | 42e583f, release run |
+| No SRAM bus contention | a free cycle at every change of direction; no contention in any RTL top-level case in Verilator and in the Icarus four-state run (the netlist run cannot check it), and the planted overlap is caught; meter SRAM budget 61.2 M of 63 M accesses a second with the turns | 42e583f, release run |
+| Fail open within 1 ms | relays released 255 ns after the transmit PLL drops lock, 242 ns and 263 ns after the transmit and the core PLL stop their clocks, and for a lapsed 1 ms watchdog 295 ns after the deadline at the oscillator's slow corner and 150 us and 261 us before it at nominal and fast | 42e583f, release run (`pll_fail`, `pll_stop`, `watchdog_lapse` at 0.85, 1.0 and 1.15) |
+| Unit testbenches | frame 6,437, host 5,128, lookup 16,988, meter engine and walker 1,631,121, sampler 5,002 checks, 0 failed, with Icarus as well in the release run | 42e583f, release run |
+| Reference model tests and independent model tests | 182 passed and 42 passed, 0 failed | 42e583f, release run |
+| Planted faults in the design and constraints | 4 of 4 caught (`tests/mutations.tsv`) | 42e583f, release run |
+| Ordering models | meter pipeline 1,332,128, 579,808 and 417,072 states (three orderings), commit 6,724,206 states, no error, drain and completion proved | 42e583f, release run (`make model`) |
+| Smoke test on the synthesized netlist | `vlan_padded`: 298 result lines equal to the RTL run | 42e583f, release run |
+| Four-state run after reset | `vlan_padded` in Icarus: no unknown control output, 11,532 model checks passed | 42e583f, release run |
+| Line coverage of the RTL, 90% or more | 98.1% of 2,276 Verilator line points over the 22 CI cases; lowest files `forwarder.sv` 92.8%, `hold_buffer.sv` 95.3%, `pair_datapath.sv` 95.8% | 42e583f, release run |
+| Every bitstream packs | all four seeds | 42e583f, release run |
+| Quad-SPI read timing at 50 MHz | read data 7.3 ns and the first nibble's output enable 4.4 ns of slack, with the routed enable path of the four seeds (1.19 to 2.40 ns) and assumed pad, clock-injection and host figures | 42e583f, release run (seeds), I/O timing budgets |
+
+
+### Resources
+
+The requirements' LUT and EBR counts are estimates, not targets. The table is `make unit-use` of the release run: a
+synthesis that keeps the hierarchy, whose totals differ slightly from the flat netlist (22,805 LUT4, 1,508 carry cells,
+29,688 flip-flops and 70 EBRs; 30,929 of 83,640 logic cells after placement). LUT equivalents count a carry cell as 2
+LUTs and a distributed RAM cell as 6. No multiplier is used.
+
+| Unit | Estimate, LUTs | LUT4 | CCU2C | DPR16X4 | LUT equivalents | Flip-flops | Estimate, EBRs | EBRs |
+|---|---|---|---|---|---|---|---|---|
+| RGMII MAC, IPv4 parser, port counters | 4 x 2,800 | 1,977 | 566 | 76 | 3,565 | 3,992 | 4 x 4 | 0 |
+| Cut-through hold buffer and forwarder | 2 x 2,000 | 3,302 | 392 | 66 | 4,482 | 2,076 | 2 x 4 | 8 |
+| Rule classifier | 2 x 2,400 | 9,238 | 0 | 27 | 9,400 | 13,903 | 2 x 0 | 0 |
+| Trie walker, first levels in block RAM | 2 x 5,500 | 1,624 | 74 | 188 | 2,900 | 1,027 | 2 x 16 | 22 |
+| SRAM controller and arbiter | 2 x 1,400 | 435 | 0 | 0 | 435 | 1,174 | 2 x 2 | 0 |
+| Meter and counter engine with hazard forwarding | 1 x 6,500 | 5,196 | 221 | 342 | 7,690 | 5,349 | 1 x 8 | 8 |
+| Refill and aging walker | 1 x 2,500 | 19 | 22 | 0 | 63 | 58 | 1 x 4 | 0 |
+| Register bus, shadow-table commit, counter harvest | 1 x 3,500 | 696 | 28 | 0 | 752 | 754 | 1 x 10 | 0 |
+| Dropped-header sampler, 1,024 x 64 bytes | 1 x 1,800 | 1,175 | 125 | 0 | 1,425 | 1,593 | 1 x 32 | 32 |
+| Supervisor, clocks, LED chain and top level | - | 308 | 96 | 0 | 500 | 342 | - | 0 |
+| total | 48,100 | 23,970 | 1,524 | 699 | 31,212 | 30,268 | 114 | 70 |
+
+The classifier holds both banks of 64 rules in flip-flops, far above its estimate, while each trie walker keeps its
+first levels in EBRs and small LUT RAM, and the refill arithmetic lives in the meter engine.
 
 ### Open
 
-Each item is a target not yet met, a test that fails, a part not yet built or a weakness found, with its reason.
+Each item is a target not met, a test that fails, a part not built or a weakness found, with its figure and cause.
 
 | Item | State and reason |
 |---|---|
-| Timing margin on `tx_clk` and the receive clocks | seed 2 misses `tx_clk` (117.2 MHz) at 2290a2b on a path that starts at a hold-buffer read-reset synchronizer and crosses the die; removing the reset from the FIFO read path (cbddd0b) did not remove it and was reverted (41efb9c); the RTL of the landed commit is that of 2290a2b |
-| Full-size case (`tests/cases/full.case`, 256K prefixes per trie, 112 ms of line-rate traffic) | passes 7,411,513 checks against the model's own sequential device, but has not been run on the RTL: it takes about two hours in Verilator |
-| Dropped-header sampler (1,024 x 64 bytes) | not built; the forwarders already deliver the first 64 bytes of each dropped frame on their sampler outputs, which are left open |
-| MDIO management | no MDIO master is built, so the PHYs run on their strap pins |
-| Hold timing | not analysed: nextpnr-ecp5 has no hold analysis, so hold is unchecked on every clock |
-| Later peak-rate change | the record keeps the 19-bit peak field and the profile keeps two reserved words, and the meter SRAM budget (44.8 M of 63 M accesses a second) leaves room; the change itself was not tried |
-| Wraps lost when drains are refused (review C6) | under a drain backlog, a flood narrowed to 128 + 128 prefixes wraps 510 counters in about 0.69 s and 254 of those events are lost (model of the mechanism, not the RTL); no reserve size covers it, because the burst grows with the number of waiting counters |
-| Commit split after fragmentation (review C1) | the compiler sizes each commit by word count only, so after many copy-on-write changes a commit that fits by count can fail to place ("trie region full") |
-| Ordering models cut down | the commit model holds two descriptors on port 0 and one on port 2, and the pipeline model reaches three operations in flight against about five in the RTL; larger sizes did not finish in five minutes |
-| Ordering-model counterexample cases | the torn-record, read-before-write, host-write-burst and two-port reuse cases are covered in the meter and lookup unit testbenches; the separate top-level cases named in the specification's test plan are not written |
-| Quad-SPI read, first nibble | the output-enable path still leaves the fabric, with 1.3 ns of margin on assumed figures (the read data itself has 7.3 ns) |
-| RGMII receive window | 0.1 ns of setup and hold margin at the worst corner, entirely on assumed tap and injection delays; the tap count must be confirmed on a board |
-| SRAM bus direction change | with no turnaround cycle, the SRAM and the FPGA both drive the data bus for about 1 ns at each change of direction |
-| Floorplan | the regions of `doc/floorplan.rst` are off by default: with the present netlist the static placer's legaliser did not finish in 23 minutes inside them on four seeds, and the heap placer found no legal site for a carry chain; the cause is open, and the units are placed by their connections alone |
-| Forwarder after a receive reset | when RXC stops or a receive domain is reset while its frame is being sent, TX_EN stays high with TX_ER for up to 925 byte times |
-| Quad-SPI start-up and request spacing | the host must not clock SCLK within 2 us of the end of configuration, and a request that waits more than about 24 core cycles behind a busy trie or meter port can be overwritten by the next one |
-| Top-level simulation | two-state Verilator for every CI case; only `vlan_padded` has a four-state Icarus run; the event FIFO full path and LOST words are not reached at the top level |
-| Resources against the requirements' estimates | 28,000 LUTs in all; the classifier holds both banks of 64 rules in flip-flops (about 9,300 LUTs and 13,900 flip-flops against 2,400 LUTs each in the estimate), while each trie walker is about 380 LUTs against 5,500 |
-
-
+| Every clock on the committed seed and one other | not met by release 1.0: every seed misses one clock. `rgmii_rxc[2]` reaches 119.4, 119.2 and 122.7 MHz on seeds 1, 3 and 4 (target 125) on paths from pair B's frame-end queue into its hold-buffer EBR, which sits in EBR row 22 far from its write logic because the sampler's 32 EBRs share that row; `tx_clk` reaches 117.1 and 117.5 MHz on seeds 2 and 4 inside the sampler's byte-taking logic, which spreads between the two forwarders. `core_clk` meets 90 MHz on every seed (95.6 to 97.0). Earlier attempts: removing the reset from the FIFO read paths (reverted), keeping synchronizers apart (removed the old tx_clk path), floorplan regions (seeds 1 and 2 met every clock before the sampler joined). After the release, commit 551e456 registers the hold-buffer storage write and the sampler's inputs: seeds 2 and 4 then meet every clock (`core_clk` 100.0 and 98.8, `tx_clk` 141.2 and 125.6, every receive clock above 141 MHz), seed 1 misses `tx_clk` at 124.9 and seed 3 misses `core_clk` at 89.4 MHz, and the committed seed is 2 from 775a078 on (`runs/2026-12-21-pnr-timing-fix.rst`). The full-size case and the other release runs were not repeated at 551e456, so the release figures stay those of 42e583f |
+| Torn meter record at a core reset (review table F10) | a core reset between the two writes of one record leaves word 0 new and word 1 old; `pll_stop` fails 2 record checks on it (make full). The meter engine would have to hand both words to the SRAM controller as one request |
+| RGMII receive window | 0.24 ns of setup and hold at the worst corner with the PHY receive delay off and 18 taps, entirely on assumed tap and clock-network figures; the tap count must be measured on a board |
+| Hold analysis | the fabric check uses nextpnr's single route-delay estimate and an assumed 0.3 ns clock skew; paths between clocks are bounded from above only |
+| MDIO management | no MDIO master is built; the PHYs run on their straps |
+| Later peak-rate change | the record keeps the 19-bit peak field and the profile two reserved words; the meter SRAM budget with bus turns is 61.2 M of 63 M accesses a second, so 1.8 M are left, and a host writing records at the port's full rate during a two-port flood would exceed 63 M; the change itself was not tried |
+| Ordering models cut down | the pipeline model reaches three operations in flight against about five in the RTL; larger sizes did not finish within the time limit |
+| Dropped-header sampler limits | frames whose decision was lost without a time-out are not sampled (copying them broke the 4 us bound); the host reads out at most about 265,000 entries a second, 8.9% of a two-port flood of dropped minimum frames |
+| Trie growth under churn | after 1,000 random change sets the churned nested24 trie takes 462,160 words, above 458,752, so its copy-on-write reserve is 62,128 words; all changes still land |
+| Checker leniency | cases with a reset, an RXC stop, a PLL failure or a watchdog lapse accept missing frames, missing samples and a record lost at a core reset; the sampler check cannot predict time-outs and overruns |
+| Full-size case (`tests/cases/full.case`) | nested24 and random32 at 256K prefixes per trie, six single-prefix floods placed where the refill walker passes, a change-set commit and a reuse-list commit in mid-traffic, and 101 ms of traffic, so one whole 9,000,000-cycle refill pass falls inside it. On the RTL of 3e0f64f it passed 7,224,825 checks in 8,113 s (every decision, all 524,288 records and the harvested events equal to the model). In the release run at 42e583f it was still running when this table was written, about 60 of 103 ms after two hours at 9 to 19 us of simulated time a second |
+| CI time | `bash .ci/run` passed at 551e456 in 1,767 s (29 minutes) and at 58b51a9 in 1,701 s, both while the full-size case and other jobs shared the machine; the CI list grew to 22 top-level cases. Above the twenty-minute aim |
