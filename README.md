@@ -41,7 +41,7 @@ redone when the content of its inputs changes (`flow/stamp.sh`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `pkg` formats, `common` crossing cells, `mac` RGMII and parser, `fwd` hold buffers and forwarders, `core` lookup path, meter engine and refill walker, `host` quad-SPI port, registers, commit and supervisor, `top` clocks, SRAM controllers and top level |
+| `rtl/` | SystemVerilog: `pkg` formats, `common` crossing cells, `mac` RGMII and parser, `fwd` hold buffers, forwarders and the dropped-header sampler, `core` lookup path, meter engine and refill walker, `host` quad-SPI port, registers, commit and supervisor, `top` clocks, SRAM controllers and top level |
 | `constraints/` | LPF (pins, I/O standards, clocks) and the clock-crossing list |
 | `flow/` | synthesis, place and route, floorplan, pin, I/O register, timing, crossing and planted-fault scripts |
 | `sim/` | behavioural models of the ECP5 primitives for simulation |
@@ -49,7 +49,7 @@ redone when the content of its inputs changes (`flow/stamp.sh`).
 | `model/` | C++17 table compiler, stimulus generator and reference checker, with its own and independent tests |
 | `murphi/` | ordering models of the meter pipeline and the table commit |
 | `tests/` | named top-level cases, bad inputs for the flow checks and the planted-fault table |
-| `doc/` | specification, interface, review table, pins, clocks, timing budgets, floorplan, verification, model |
+| `doc/` | user guide, specification, interface, review table, pins, clocks, timing budgets, floorplan, verification, model |
 | `runs/` | records of the runs that decided something, with report excerpts and placement pictures |
 
 ## Status
