@@ -235,7 +235,7 @@ module sampler_tb;
     expect_register(5'(DATA + 15), 0, {what, ", DATA15"});
   endtask
 
-  // Reset helpers. The device releases its domain resets just after a clock edge.
+  // Reset tasks. The device releases its domain resets just after a clock edge.
   longint tx_release_cycle = 0;
 
   task automatic reset_tx(input int microseconds = 1);
