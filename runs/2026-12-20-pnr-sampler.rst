@@ -10,7 +10,7 @@ flip-flops joined the placement.
 How it was run
 --------------
 
-From the worktree, with the committed constraints and without the floorplan regions::
+From the checkout, with the committed constraints and without the floorplan regions::
 
     make pnr                             (seed 1)
     flow/pnr.sh build/pnr/seed2 2
