@@ -3,8 +3,9 @@ Release 1.0 run
 
 Release 1.0 is commit 42e583f. The run was ``make full`` in a fresh clone of that commit with an empty ``build/``
 folder, started at 00:10 UTC on 2026-12-21 on a 15-core machine that other jobs shared at times. ``make full``
-runs its parts side by side after one synthesis and one model build. The placement picture of seed 1 is
-``2026-12-21-release-1.0.png``.
+runs its parts side by side after one synthesis and one model build. The last part, the full-size case, ended
+at 03:20 UTC, and ``make full`` returned 2: the seeds miss timing, ``pll_stop`` fails as a known issue, and three
+summary files could not be written (below). The placement picture of seed 1 is ``2026-12-21-release-1.0.png``.
 
 Results
 -------
@@ -48,9 +49,9 @@ Results
      - pass, 295 s
      - the table of the README
    * - full-size case
-     - running
-     - about 60 of 103 ms simulated after two hours, at 9 to 19 us a second while the other parts shared the
-       machine
+     - pass, 11,006 s
+     - 8,321,938 checks, 0 failed, over 102.6 ms: every decision, all 524,288 records and the harvested
+       events equal to the model
 
 .. list-table:: Fmax in MHz, floorplan regions on
    :header-rows: 1

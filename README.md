@@ -70,6 +70,7 @@ named there. Where a figure comes from another run, the table says so.
 | Trie capacity, three 256K-prefix lists within 448K words, walks of at most six reads | nested /24-heavy 452,876, random /24 374,610, random /32 379,862 words; worst walk 4, 4 and 6 reads | 42e583f, release run (model tests) |
 | Prefix changes land while traffic flows, also after fragmentation | the 140-prefix change applied ten times to nested24 at 262,000 prefixes lands in one commit each (the old compiler failed at the sixth); 1,000 change sets land on each 256K list (`make -C model churn`) | 42e583f, release run |
 | Self-checking top-level testbench against the reference model | 22 of 22 CI cases pass in Verilator (8,029 to 91,088 model checks each), and 6 of the 7 long cases of `make full` (`pll_stop` fails, see Open); 12 planted faults in the testbench's own checks are caught | 42e583f, release run |
+| Every drop decision and counter equal to the model at full size | `full`: nested24 and random32 at 256K prefixes per trie, six single-prefix floods placed where the refill walker passes, a change-set commit and a reuse-list commit in mid-traffic, and 101 ms of traffic, so one whole 9,000,000-cycle refill pass falls inside it; 8,321,938 checks passed, 0 failed: every decision, all 524,288 records and the harvested events equal to the model (102.6 ms simulated in 11,006 s) | 42e583f, release run |
 | 4 us from first bit in to first bit out, at 64 and 1,518 bytes under load | worst 1.89 us (short frames) and 2.02 us (1,518 bytes) in `latency` | 42e583f, release run |
 | Refill pass of exactly 9,000,000 core cycles | two full passes of exactly 9,000,000 cycles, intervals of 17 or 18, in the walker unit test | 42e583f, release run |
 | Dropped-header sampler, 1,024 x 64 bytes | `sampler_flood`: both ports drop at line rate through nine transmit resets, 1,024 entries read back and equal to the model field by field, 316 samples counted in LOST; `sampler_full` compares all 65,536 data bytes; unit testbench 5,002 checks in Verilator and Icarus, three broken copies caught | 42e583f, release run |
@@ -125,8 +126,8 @@ Each item is a target not met, a test that fails, a part not built or a weakness
 | MDIO management | no MDIO master is built; the PHYs run on their straps |
 | Later peak-rate change | the record keeps the 19-bit peak field and the profile two reserved words; the meter SRAM budget with bus turns is 61.2 M of 63 M accesses a second, so 1.8 M are left, and a host writing records at the port's full rate during a two-port flood would exceed 63 M; the change itself was not tried |
 | Ordering models cut down | the pipeline model reaches three operations in flight against about five in the RTL; larger sizes did not finish within the time limit |
-| Dropped-header sampler limits | frames whose decision was lost without a time-out are not sampled (copying them broke the 4 us bound); the host reads out at most about 265,000 entries a second, 8.9% of a two-port flood of dropped minimum frames |
+| Dropped-header sampler limits | frames whose decision was lost without a time-out are not sampled (copying them broke the 4 us bound); the host reads out at| Full-size case run time | the full-size case takes over two hours in Verilator on a shared machine, so only `make full` runs it; no check asserts that a refill met a packet operation in flight (the meter log shows refills 2 to 19 cycles from one), and random24 is not run on the RTL |
+ most about 265,000 entries a second, 8.9% of a two-port flood of dropped minimum frames |
 | Trie growth under churn | after 1,000 random change sets the churned nested24 trie takes 462,160 words, above 458,752, so its copy-on-write reserve is 62,128 words; all changes still land |
 | Checker leniency | cases with a reset, an RXC stop, a PLL failure or a watchdog lapse accept missing frames, missing samples and a record lost at a core reset; the sampler check cannot predict time-outs and overruns |
-| Full-size case (`tests/cases/full.case`) | nested24 and random32 at 256K prefixes per trie, six single-prefix floods placed where the refill walker passes, a change-set commit and a reuse-list commit in mid-traffic, and 101 ms of traffic, so one whole 9,000,000-cycle refill pass falls inside it. On the RTL of 3e0f64f it passed 7,224,825 checks in 8,113 s (every decision, all 524,288 records and the harvested events equal to the model). In the release run at 42e583f it was still running when this table was written, about 60 of 103 ms after two hours at 9 to 19 us of simulated time a second |
 | CI time | `bash .ci/run` passed at 551e456 in 1,767 s (29 minutes) and at 58b51a9 in 1,701 s, both while the full-size case and other jobs shared the machine; the CI list grew to 22 top-level cases. Above the twenty-minute aim |
