@@ -121,7 +121,7 @@ The core domain has a second reset stage. The SRAM controllers take ``core_rst_n
 every other core_clk unit, including the core side of the descriptor and decision FIFOs, takes
 ``core_unit_rst_n``. A 5-bit counter in the top level (``core_release_count``) is cleared asynchronously by
 ``core_rst_n`` and releases ``core_unit_rst_n`` 16 core cycles after it. In that window the SRAM controllers
-replay their last 4 writes, as the specification describes under clocks and resets. Both stages run on
+replay their last 5 writes, as the specification describes under clocks and resets. Both stages run on
 core_clk, so the second one is no clock crossing. Where the core reset enters the FIFO resets of the receive and
 transmit domains, ``constraints/crossings.tsv`` names the counter as the source.
 

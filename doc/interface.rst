@@ -151,12 +151,15 @@ Inside the device, each controller accepts one request per core cycle and return
 cycles after the read request. A request in the other direction from the previous cycle's request is not
 allowed, and the requesters (the trie arbiter and the meter engine) hold it for one cycle. A read issued after
 a write to the same address returns the written data. During a core reset the controller accepts no new
-request, and the writes already accepted still go to the pins. When its reset ends, the controller issues its
-last 4 accepted writes again in the order accepted, one per cycle, and the requesters leave reset 16 cycles
+request, and the writes already accepted still go to the pins. A meter record write is accepted whole: with
+word 0 the meter engine gives word 1's data and asserts ``req_pair``, and the controller writes word 1 at the
+odd address in the next cycle even if the reset asserts in between. The engine must present the same word 1 in
+that cycle, and the controller ignores it. When its reset ends, the controller issues its
+last 5 accepted writes again in the order accepted, one per cycle, and the requesters leave reset 16 cycles
 after the controller, so the replay never meets a request. After every core reset each SRAM word therefore
 holds the data of the last write to it that the controller accepted, even when a stopped core PLL made the
-SRAM take the writes in flight with the wrong data. At the pins you see up to 4 writes in the first cycles after
-each core reset, which repeat earlier writes.
+SRAM take the writes in flight with the wrong data. At the pins you see up to 5 writes in the first cycles after
+each core reset, which repeat earlier writes, and before them at most one word 1 that completes a record.
 
 Quad-SPI port
 -------------

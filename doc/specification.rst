@@ -973,9 +973,9 @@ transfer while the logic behind it is in reset. The table gives what a reset of 
    * - core_clk
      - core PLL unlocked, core_clk stopped, or RESET bit 0
      - Classifiers, walkers, reorder buffers, meter engine, refill walker, register file and commit sequencer
-       are reset. Operations in flight are lost, and a record write that the reset splits leaves word 0 new
-       and word 1 old (a known issue). When the reset ends, each SRAM controller writes its last 4
-       accepted writes again, in order, so every SRAM word holds the data of the last write to it that the
+       are reset. Operations in flight are lost, and a record whose word 0 the meter SRAM controller has
+       accepted is completed with its word 1 (see `Record pairs`_). When the reset ends, each SRAM
+       controller writes its last 5 accepted writes again, in order, so every SRAM word holds the data of the last write to it that the
        controller accepted, also after a stop of the SRAM clock (below). Table contents in EBR and both SRAMs
        are kept. Bank 0 becomes active, busy clears, the reuse list, the event FIFO and the sampler are
        emptied, and the refill walker restarts at bucket 0. Force bypass and WDOG_TIMEOUT keep their values,
@@ -1001,13 +1001,33 @@ hit. The write whose address was on the pins at the lost edge is not taken at al
 the data that the controller drives one cycle later, which is the next write's data or an undriven bus. The
 SRAM only ever samples addresses that the controller drove, so no other word is touched.
 
-Each SRAM controller therefore keeps its last 4 accepted writes (address and data, oldest first) in registers
-without a reset, and after every core reset it issues them again in their original order, in the first 4
-cycles after its own reset ends. The other core units are held in reset for 16 more cycles, so the replay never
+Each SRAM controller therefore keeps its last 5 accepted writes (address and data, oldest first) in registers
+without a reset, and after every core reset it issues them again in their original order, in the first 5
+cycles after its own reset ends. The fifth entry is needed because word 1 of a record can be issued after the
+restart (see `Record pairs`_), and with 4 entries it pushed a damaged write out of the history. The other core units are held in reset for 16 more cycles, so the replay never
 meets a request, and the free cycle before the first read follows from the gap. The history has no valid
 entries after configuration. Writing the same data again changes nothing, because no other agent writes the
 SRAMs, so a core reset with the clock running (RESET bit 0) leaves the SRAM contents as they were. A stop during
-the replay asserts the core reset again, and the next release replays the same 4 writes from the start.
+the replay asserts the core reset again, and the next release replays the same 5 writes from the start.
+
+Record pairs
+~~~~~~~~~~~~
+
+A meter record is written as two words, word 0 at the even address and word 1 at the odd address in the next
+cycle. The meter engine's reset is asynchronous, so a core reset between the two writes would clear word 1
+before the controller takes it and leave the record with a new word 0 and an old word 1. The meter engine
+therefore hands word 1's data to the controller together with word 0 (``req_pair`` and
+``req_second_wdata``), and the controller writes word 1 from its own copy in the next cycle, whether or not the
+reset has asserted. A record is thus written whole or not at all. The engine still issues word 1 itself in that
+cycle, and the controller ignores it, so the bus pacing and the engine's direction logic see the same requests
+as before. To keep that slot, word 1 always follows word 0 directly, and a refill selected with word 0 reads
+after word 1. The trie controller ties ``req_pair`` low.
+
+The pair's word 1 goes through the request register like any other write, so the history holds exactly the
+writes that reach the pins. A pair never meets the replay, because the replay starts at the first edge with the
+reset released, and word 1 takes the edge right after word 0, which was accepted with the reset released. The
+controller's simulation checks stop the run if either happens, if a pair starts at an odd address, or if the
+engine's own word 1 differs from the stored one.
 
 The replay assumes that every SRAM clock edge that does arrive is a whole edge. A PLL that produces runt pulses
 as it loses lock can violate the SRAM's setup and hold at any address, and that case is not covered.

@@ -451,6 +451,36 @@ register without a select.
 than the sampler itself: port 2 kept instead of port 0 at the last slot, refusals of port 2 not counted in LOST,
 and a POP that acts on an empty FIFO. CI runs the Verilator step.
 
+SRAM controller unit testbench
+------------------------------
+
+``tb/unit/sram/run.sh [all|icarus|verilator|mutant]`` drives ``sram_ctrl`` alone against the pipelined SRAM
+model, with the SRAM clock 270 degrees after a 90 MHz core clock. Requests are driven as the meter engine drives
+them, and the core reset clears the request at once, as the engine's asynchronous reset does. Every record is
+checked twice, in the SRAM model's memory and by reading it back through the controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Expected outcome
+   * - 8 records back to back
+     - Both words of every record read back.
+   * - reset between word 0 and word 1
+     - Asserted 1 ps, a third and two thirds of a cycle after word 0 is taken, held for 1 to 3 edges. Both new
+       words are in the SRAM.
+   * - reset before word 0 is taken
+     - Both old words stay.
+   * - record in the first cycle after a reset, split by a second reset
+     - Both new words are in the SRAM.
+   * - pins
+     - No setup or hold violation at the SRAM model.
+
+The ``mutant`` step runs the testbench on a copy of the controller that never writes word 1 from its own copy,
+as before the record pairs, and passes only if the testbench fails (20 failed checks). A run that prints an
+``ERROR`` from the controller's simulation checks fails.
+
 Model self-tests
 ----------------
 

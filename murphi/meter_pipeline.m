@@ -18,6 +18,8 @@ const
   READS_AHEAD: false;
   -- true lets the reads of a refill go ahead of queued writes
   REFILL_READS_AHEAD: false;
+  -- true sends word 1 of a record in the slot after word 0, ahead of any read
+  PAIR_WHOLE: false;
 
 type
   bucket_t:  0..1;
@@ -206,9 +208,11 @@ var w: write_t;
     e: entry_count_t;
     write_next: boolean;
 begin
-  write_next := write_count > 0 & !(SECOND_READ_AHEAD & second_read_waiting()) &
-                !(READS_AHEAD & read_waiting() & last_request = READ_REQUEST) &
-                !(REFILL_READS_AHEAD & refill_read_waiting());
+  write_next := write_count > 0 &
+                ((PAIR_WHOLE & writes[0].word = 1) |
+                 (!(SECOND_READ_AHEAD & second_read_waiting()) &
+                  !(READS_AHEAD & read_waiting() & last_request = READ_REQUEST) &
+                  !(REFILL_READS_AHEAD & refill_read_waiting())));
   if (write_next & last_request = READ_REQUEST) |
      (!write_next & read_waiting() & last_request = WRITE_REQUEST) then
     last_request := NO_REQUEST;

@@ -41,9 +41,10 @@ plant meter_small_table meter_pipeline -e 's/TABLE_SIZE:  5;/TABLE_SIZE:  4;/'
 
 # one entry short in the in-flight table, and one word short in the write queue, under the engine's issue rule
 plant meter_engine_small_table meter_pipeline -e 's/READS_AHEAD: false;/READS_AHEAD: true;/' \
-  -e 's/WRITE_SLOTS: 6;/WRITE_SLOTS: 8;/'
+  -e 's/PAIR_WHOLE: false;/PAIR_WHOLE: true;/' -e 's/WRITE_SLOTS: 6;/WRITE_SLOTS: 8;/'
 plant meter_engine_small_queue meter_pipeline -e 's/READS_AHEAD: false;/READS_AHEAD: true;/' \
-  -e 's/TABLE_SIZE:  5;/TABLE_SIZE:  6;/' -e 's/WRITE_SLOTS: 6;/WRITE_SLOTS: 7;/'
+  -e 's/PAIR_WHOLE: false;/PAIR_WHOLE: true;/' -e 's/TABLE_SIZE:  5;/TABLE_SIZE:  6;/' \
+  -e 's/WRITE_SLOTS: 6;/WRITE_SLOTS: 7;/'
 
 # let the merger load a held op, with one descriptor per port to keep the liveness search short
 plant commit_merge_ignores_hold commit -e 's/^  !held(port_queue\[p\]\[0\])$/  true/' \

@@ -63,6 +63,8 @@ module meter_engine
   output logic                   sram_req_write,
   output logic [SRAM_ADDR_W-1:0] sram_req_addr,
   output logic [SRAM_DATA_W-1:0] sram_req_wdata,
+  output logic                   sram_req_pair,
+  output logic [SRAM_DATA_W-1:0] sram_req_second_wdata,
   input  logic                   sram_rd_valid,
   input  logic [SRAM_DATA_W-1:0] sram_rd_data,
 
@@ -411,6 +413,7 @@ module meter_engine
       write_word     <= 1'b0;
       sram_req_valid <= 1'b0;
       sram_req_write <= 1'b0;
+      sram_req_pair  <= 1'b0;
     end else begin
       op_count <= op_count + (OPS_W + 1)'(select) - (OPS_W + 1)'(gather_done);
       if (select)      op_tail <= op_tail + 1'b1;
@@ -422,6 +425,7 @@ module meter_engine
       // while the bus is reading, and a refill reads ahead of them to keep its pacing.
       sram_req_valid <= 1'b0;
       sram_req_write <= 1'b0;
+      sram_req_pair  <= 1'b0;
       if (second_read) begin
         sram_req_valid <= 1'b1;
         sram_req_addr  <= {second_bucket, 1'b1};
@@ -432,6 +436,8 @@ module meter_engine
         sram_req_addr  <= {pair_front_bucket, write_word};
         sram_req_wdata <= write_word ? record_word1(pair_front_record)
                                      : record_word0(pair_front_record);
+        sram_req_pair  <= !write_word;
+        sram_req_second_wdata <= record_word1(pair_front_record);
         write_word     <= !write_word;
         if (write_word) pair_head <= pair_head + 1'b1;
       end else if (read_issue) begin
@@ -459,8 +465,10 @@ module meter_engine
   // Pick the direction of the next request
   assign last_read   = sram_req_valid && !sram_req_write;
   assign last_write  = sram_req_valid && sram_req_write;
+  // Word 1 of a record always takes the cycle after word 0, because the SRAM controller writes it
+  // there from its own copy. A refill selected with word 0 therefore reads after word 1.
   assign write_issue = !second_read && pair_count != '0 && !last_read &&
-                       !(refill_reading && read_lanes != 2'b00);
+                       (write_word || !(refill_reading && read_lanes != 2'b00));
   assign read_issue  = !second_read && read_lanes != 2'b00 &&
                        (last_read || (!last_write && (pair_count == '0 || refill_reading)));
   assign pair_done   = write_issue && write_word;

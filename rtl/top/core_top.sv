@@ -26,6 +26,8 @@ module core_top (
   output logic                      meter_req_write,
   output logic [19:0]               meter_req_addr,
   output logic [35:0]               meter_req_wdata,
+  output logic                      meter_req_pair,
+  output logic [35:0]               meter_req_second_wdata,
   input  logic                      meter_rd_valid,
   input  logic [35:0]               meter_rd_data,
 
@@ -230,6 +232,8 @@ module core_top (
     .sram_req_write (meter_req_write),
     .sram_req_addr  (meter_req_addr),
     .sram_req_wdata (meter_req_wdata),
+    .sram_req_pair  (meter_req_pair),
+    .sram_req_second_wdata (meter_req_second_wdata),
     .sram_rd_valid  (meter_rd_valid),
     .sram_rd_data   (meter_rd_data),
     .log_valid      (log_valid),

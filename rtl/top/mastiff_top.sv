@@ -304,6 +304,8 @@ module mastiff_top (
   logic        meter_req_write;
   logic [19:0] meter_req_addr;
   logic [35:0] meter_req_wdata;
+  logic        meter_req_pair;
+  logic [35:0] meter_req_second_wdata;
   logic        meter_rd_valid;
   logic [35:0] meter_rd_data;
 
@@ -315,6 +317,8 @@ module mastiff_top (
     .req_write     (trie_req_write),
     .req_addr      (trie_req_addr),
     .req_wdata     (trie_req_wdata),
+    .req_pair      (1'b0),
+    .req_second_wdata ('0),
     .rd_valid      (trie_rd_valid),
     .rd_data       (trie_rd_data),
     .sram_clk      (trie_sram_clk),
@@ -335,6 +339,8 @@ module mastiff_top (
     .req_write     (meter_req_write),
     .req_addr      (meter_req_addr),
     .req_wdata     (meter_req_wdata),
+    .req_pair      (meter_req_pair),
+    .req_second_wdata (meter_req_second_wdata),
     .rd_valid      (meter_rd_valid),
     .rd_data       (meter_rd_data),
     .sram_clk      (meter_sram_clk),
@@ -370,6 +376,8 @@ module mastiff_top (
     .meter_req_write     (meter_req_write),
     .meter_req_addr      (meter_req_addr),
     .meter_req_wdata     (meter_req_wdata),
+    .meter_req_pair      (meter_req_pair),
+    .meter_req_second_wdata (meter_req_second_wdata),
     .meter_rd_valid      (meter_rd_valid),
     .meter_rd_data       (meter_rd_data),
     .host_req_toggle     (host_req_toggle),

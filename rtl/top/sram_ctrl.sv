@@ -12,6 +12,8 @@ module sram_ctrl (
   input  logic        req_write,
   input  logic [19:0] req_addr,
   input  logic [35:0] req_wdata,
+  input  logic        req_pair,
+  input  logic [35:0] req_second_wdata,
   output logic        rd_valid,
   output logic [35:0] rd_data,
 
@@ -27,6 +29,8 @@ module sram_ctrl (
 
   import mastiff_pkg::*;
 
+  localparam int HISTORY = 5;
+
   // The capture edge is set by the SRAM pipeline and the clock shift, not by the package constant.
   if (SRAM_RD_LATENCY != 6) begin : latency_check
     $error("sram_ctrl returns read data 6 cycles after the request");
@@ -41,27 +45,31 @@ module sram_ctrl (
   logic        write_stage2   = 1'b0;
   logic        write_stage3   = 1'b0;
   logic [SRAM_RD_LATENCY-1:1] read_pending = '0;
-  logic [3:0]  history_valid  = '0;
-  logic [2:0]  replay_step    = 3'd4;
+  logic [HISTORY-1:0] history_valid = '0;
+  logic [2:0]  replay_step    = 3'(HISTORY);
+  logic        pair_pending   = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [19:0] request_addr;
   logic [35:0] request_data;
   logic [35:0] data_stage2;
   logic [35:0] data_stage3;
   logic [35:0] capture;
-  logic [3:0][19:0] history_addr;
-  logic [3:0][35:0] history_data;
+  logic [HISTORY-1:0][19:0] history_addr;
+  logic [HISTORY-1:0][35:0] history_data;
   logic        replaying;
   logic        next_valid;
   logic        next_write;
   logic [19:0] next_addr;
   logic [35:0] next_data;
+  logic [19:0] pair_addr;
+  logic [35:0] pair_data;
 
   // A core PLL that stops between a core_clk edge and its SRAM clock edge loses that SRAM edge, and
-  // the writes in flight then take the data of their neighbours. Keep the last 4 writes, oldest
+  // the writes in flight then take the data of their neighbours. Keep the last 5 writes, oldest
   // first, and write them again in order after every core reset, while the rest of the core domain
-  // is still held in reset. Rewriting is harmless because no other agent writes the SRAM.
-  assign replaying = rst_n && !replay_step[2];
+  // is still held in reset. The fifth entry is needed because word 1 of a record can follow the
+  // damaged writes after the restart. Rewriting is harmless because no other agent writes the SRAM.
+  assign replaying = rst_n && replay_step != 3'(HISTORY);
 
   // Step through the history once after each reset
   always_ff @(posedge clk) begin
@@ -69,13 +77,27 @@ module sram_ctrl (
     else if (replaying) replay_step <= replay_step + 1'b1;
   end
 
-  // Take a replayed write or the core request
+  // A write with req_pair set is word 0 of a record, and word 1 goes to the odd address in the next
+  // cycle from the data held here, even if the core reset asserts in between. The requester issues
+  // the same word in that cycle, which is ignored, so a reset can never leave a record half written.
+  always_ff @(posedge clk) begin
+    pair_pending <= !replaying && !pair_pending && rst_n && req_valid && req_write && req_pair;
+    pair_addr    <= {req_addr[19:1], 1'b1};
+    pair_data    <= req_second_wdata;
+  end
+
+  // Take a replayed write, the second word of a pair or the core request
   always_comb begin
     if (replaying) begin
-      next_valid = history_valid[replay_step[1:0]];
+      next_valid = history_valid[replay_step];
       next_write = 1'b1;
-      next_addr  = history_addr[replay_step[1:0]];
-      next_data  = history_data[replay_step[1:0]];
+      next_addr  = history_addr[replay_step];
+      next_data  = history_data[replay_step];
+    end else if (pair_pending) begin
+      next_valid = 1'b1;
+      next_write = 1'b1;
+      next_addr  = pair_addr;
+      next_data  = pair_data;
     end else begin
       next_valid = req_valid && rst_n;
       next_write = req_write;
@@ -97,9 +119,9 @@ module sram_ctrl (
   // history holds exactly the writes that go to the pins, even if the reset asserts at the edge.
   always_ff @(posedge clk) begin
     if (request_valid && request_write && !request_replay) begin
-      history_valid <= {1'b1, history_valid[3:1]};
-      history_addr  <= {request_addr, history_addr[3:1]};
-      history_data  <= {request_data, history_data[3:1]};
+      history_valid <= {1'b1, history_valid[HISTORY-1:1]};
+      history_addr  <= {request_addr, history_addr[HISTORY-1:1]};
+      history_data  <= {request_data, history_data[HISTORY-1:1]};
     end
   end
 
@@ -124,6 +146,18 @@ module sram_ctrl (
     if (replaying && req_valid)
       $error("sram_ctrl: %s requested at %05h during the write replay after a core reset",
              req_write ? "write" : "read", req_addr);
+  end
+
+  // Check the pairs
+  always @(posedge clk) begin
+    if (replaying && pair_pending)
+      $error("sram_ctrl: word 1 of the record at %05h meets the write replay", pair_addr);
+    if (rst_n && req_valid && req_write && req_pair && req_addr[0])
+      $error("sram_ctrl: pair requested at the odd address %05h", req_addr);
+    if (rst_n && pair_pending && !(req_valid && req_write && req_addr == pair_addr && req_wdata == pair_data))
+      $error("sram_ctrl: the requester's word 1 at %05h is not the held one (%0s %05h %09h, held %09h)",
+             pair_addr, req_valid ? (req_write ? "write" : "read") : "no request", req_addr, req_wdata,
+             pair_data);
   end
 `endif
 

@@ -8,6 +8,8 @@ module meter_sram_model
   input  logic                   req_write,
   input  logic [SRAM_ADDR_W-1:0] req_addr,
   input  logic [SRAM_DATA_W-1:0] req_wdata,
+  input  logic                   req_pair,
+  input  logic [SRAM_DATA_W-1:0] req_second_wdata,
   output logic                   rd_valid,
   output logic [SRAM_DATA_W-1:0] rd_data
 );
@@ -52,6 +54,24 @@ module meter_sram_model
       last_write = req_write;
     end
     last_valid = req_valid;
+  end
+
+  // Count pairs, and those whose word 1 did not follow word 0 at once with the same data
+  int                     pairs       = 0;
+  int                     split_pairs = 0;
+  logic                   pair_open   = 1'b0;
+  logic [SRAM_ADDR_W-1:0] pair_addr;
+  logic [SRAM_DATA_W-1:0] pair_data;
+
+  always @(posedge clk) begin
+    if (pair_open && !(req_valid && req_write && req_addr == pair_addr && req_wdata == pair_data))
+      split_pairs++;
+    pair_open = req_valid && req_write && req_pair;
+    if (pair_open) begin
+      pairs++;
+      pair_addr = {req_addr[SRAM_ADDR_W-1:1], 1'b1};
+      pair_data = req_second_wdata;
+    end
   end
 
 endmodule

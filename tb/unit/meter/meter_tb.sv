@@ -52,6 +52,8 @@ module meter_tb;
   logic                   sram_req_write;
   logic [SRAM_ADDR_W-1:0] sram_req_addr;
   logic [SRAM_DATA_W-1:0] sram_req_wdata;
+  logic                   sram_req_pair;
+  logic [SRAM_DATA_W-1:0] sram_req_second_wdata;
   logic                   sram_rd_valid;
   logic [SRAM_DATA_W-1:0] sram_rd_data;
   logic                   log_valid;
@@ -111,6 +113,8 @@ module meter_tb;
     .sram_req_write (sram_req_write),
     .sram_req_addr  (sram_req_addr),
     .sram_req_wdata (sram_req_wdata),
+    .sram_req_pair  (sram_req_pair),
+    .sram_req_second_wdata (sram_req_second_wdata),
     .sram_rd_valid  (sram_rd_valid),
     .sram_rd_data   (sram_rd_data),
     .log_valid      (log_valid),
@@ -134,6 +138,8 @@ module meter_tb;
     .req_write (sram_req_write),
     .req_addr  (sram_req_addr),
     .req_wdata (sram_req_wdata),
+    .req_pair  (sram_req_pair),
+    .req_second_wdata (sram_req_second_wdata),
     .rd_valid  (sram_rd_valid),
     .rd_data   (sram_rd_data)
   );
@@ -1346,6 +1352,9 @@ module meter_tb;
     check_final();
     check(sram.turns > 0 && sram.tight_turns == 0,
           $sformatf("%0d changes of direction at the SRAM, %0d with no free cycle", sram.turns, sram.tight_turns));
+    check(sram.pairs > 0 && sram.split_pairs == 0,
+          $sformatf("%0d record pairs at the SRAM, %0d with word 1 not in the next cycle", sram.pairs,
+                    sram.split_pairs));
 
     $display("logged %0d packet ops (%0d dropped), %0d refills, %0d host ops, %0d reuses, %0d wraps, %0d drains",
              packets_logged, drops_seen, refills_logged, hosts_logged, reuses_logged, wraps_seen, drains_seen);

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Meter engine unit test in Icarus and Verilator, and copies of the engine with the reuse order,
-# the refill issue, the reuse room, the event room or the free cycle at a change of direction
-# broken, which must fail. Usage: run.sh [icarus|verilator|mutant|all]
+# the refill issue, the reuse room, the event room, the free cycle at a change of direction or
+# the back-to-back words of a record broken, which must fail.
+# Usage: run.sh [icarus|verilator|mutant|all]
 set -e
 cd "$(dirname "$0")/../../.."
 
@@ -99,6 +100,8 @@ if [ "$SIMULATORS" = mutant ] || [ "$SIMULATORS" = all ]; then
     "s/          lost_count   <= lost_count + 1'b1;/          lost_count   <= lost_count;/" +burst_only
   run_mutant no_free_cycle "a write follows a read with no free cycle for the bus to turn" \
     "s/assign write_issue = !second_read \&\& pair_count != '0 \&\& !last_read \&\&/assign write_issue = !second_read \&\& pair_count != '0 \&\&/"
+  run_mutant split_pair "word 1 of a record waits behind the reads of a refill" \
+    "s/(write_word || !(refill_reading \&\& read_lanes != 2'b00));/!(refill_reading \&\& read_lanes != 2'b00);/"
 fi
 
 exit $status
