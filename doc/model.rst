@@ -219,6 +219,9 @@ and ``full`` preloads the SRAM images.
      - ``port frame command``: a host action when that frame of that port has started
    * - ``start_us``, ``watchdog_ms``
      - start of the traffic (default from the host setup estimate), watchdog timeout written after arming
+   * - ``min_refill_meets``
+     - the least number of refills whose SRAM read was stale because a packet operation on the same bucket
+       was still in flight (the check fails below it)
    * - ``bench`` (repeatable)
      - a requirement of the top-level testbench, ignored by the model (see the verification plan)
 
@@ -348,8 +351,10 @@ final ``N passed, N failed`` line, and exits non-zero on any failure. A missing 
 is a failure.
 
 ``meter.log`` has one line per operation: ``cycle kind port frame_no epoch hit0 bucket0 hit1 bucket1
-charge_len forward r0 r1``. Every field is decimal except ``r0`` and ``r1``, the 72-bit packed records in 18
-hex digits. ``hit0``, ``bucket0`` and ``r0`` belong to the source trie, ``port`` is 0 for port 0 and 1 for port
+charge_len forward r0 r1 stale``. Every field is decimal except ``r0`` and ``r1``, the 72-bit packed records in 18
+hex digits. Bit 0 of ``stale`` is set when the SRAM read for ``bucket0`` returned an older record than the one the
+in-flight table supplied, and bit 1 likewise for ``bucket1``. A log without the last field is read as if no read
+were stale. ``hit0``, ``bucket0`` and ``r0`` belong to the source trie, ``port`` is 0 for port 0 and 1 for port
 2. A refill or host operation carries its bucket in ``bucket0`` and its record in ``r0``, and its epoch is the
 active bank it used. A packet operation that hits nothing may be left out of the log.
 
@@ -369,7 +374,8 @@ active bank it used. A packet operation that hits nothing may be left out of the
      - buckets in walker order from 0, each operation within 12 cycles of the 9,000,000/524,288 pacing from the
        first one, and a bucket seen twice exactly 9,000,000 cycles apart within the same 12 cycles. When a counter
        has reached 2^14, the refill may drain it or not, because the exact room in the event FIFO is not
-       modeled.
+       modeled. A case with ``min_refill_meets`` needs that many refills whose stale read was corrected from a
+       packet operation in flight.
    * - ``drains``
      - a refill leaves a counter at 2^14 or more only when the FIFO can hold 1,984 words or more. The bound
        is the model's event words queued up to the refill's cycle, lost ones included, plus the LOST words,

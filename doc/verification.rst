@@ -761,4 +761,4 @@ Known issues
 - The SRAM bus contention check takes the controller's drive enables from the RTL hierarchy, so a netlist run
   does not check contention.
 - The ``full`` case takes about two and a quarter hours in Verilator (102.6 ms at 12.7 us/s on a shared machine).
-  No check asserts that a refill met a packet operation in flight, and random24 is not run on the RTL.
+  random24 is not run on the RTL.

@@ -148,6 +148,7 @@ class Checker {
   std::map<uint32_t, uint64_t> final_words_;
   std::set<uint32_t> around_end_;
   bool lossy_ = false;
+  long min_refill_meets_ = -1;
   bool core_reset_ = false;
   bool bypass_allowed_ = false;
 
@@ -189,6 +190,7 @@ class Checker {
       }
     }
     read_versions();
+    read_case();
     scan_resets();
     for (size_t i = 0; i < reset_banks_.size(); ++i)
       tally_.expect(reset_banks_[i] == 0, "refill",
@@ -198,6 +200,22 @@ class Checker {
          << " frames on rx0..3, " << activations_.size() << " table activations"
          << (lossy_ ? ", frames may be lost to resets or stops" : "")
          << (bypass_allowed_ ? ", bypass expected" : "") << "\n";
+  }
+
+  // Take the expectations of the case. Stimulus written by hand may have no case.txt.
+  void read_case() {
+    std::ifstream in(stimulus_ + "/case.txt");
+    std::string line;
+    while (std::getline(in, line)) {
+      auto words = words_of(line);
+      if (words.size() < 1 || words[0] != "min_refill_meets") continue;
+      uint64_t value = 0;
+      if (words.size() != 3 || words[1] != "=" || !parse_unsigned(words[2], 10, value)) {
+        tally_.fail("stimulus", "case.txt: cannot parse '" + line + "'");
+        continue;
+      }
+      min_refill_meets_ = long(value);
+    }
   }
 
   void read_versions() {
@@ -570,6 +588,10 @@ class Checker {
     long passes = 0;
     long counts[4] = {0, 0, 0, 0};
 
+    // refills against packet operations in flight
+    std::map<uint32_t, int> last_writer;
+    long refill_meets = 0, packet_meets = 0;
+
     // read ahead to know, for every line, the epoch of the next refill or host op
     std::vector<std::string> lines;
     while (std::getline(in, line)) lines.push_back(line);
@@ -577,7 +599,7 @@ class Checker {
     for (size_t i = lines.size(); i-- > 0;) {
       next_active[i] = next_active[i + 1];
       auto words = words_of(lines[i]);
-      if (words.size() == 13 && words[1] != "0" && (words[4] == "0" || words[4] == "1")) next_active[i] = std::stoi(words[4]);
+      if (words.size() >= 13 && words[1] != "0" && (words[4] == "0" || words[4] == "1")) next_active[i] = std::stoi(words[4]);
     }
 
     for (size_t line_index = 0; line_index < lines.size(); ++line_index) {
@@ -588,8 +610,10 @@ class Checker {
       if (words.empty()) continue;
       std::string where = "meter.log:" + std::to_string(number);
       uint64_t field[11];
-      bool good = words.size() == 13;
+      uint64_t in_flight = 0;
+      bool good = words.size() == 13 || words.size() == 14;
       for (int i = 0; good && i < 11; ++i) good = parse_unsigned(words[size_t(i)], 10, field[i]);
+      if (good && words.size() == 14) good = parse_unsigned(words[13], 10, in_flight) && in_flight <= 3;
       Record written[2];
       try {
         if (good) {
@@ -613,6 +637,19 @@ class Checker {
       uint32_t charge_len = uint32_t(field[9]);
       bool forward = field[10] != 0;
       ++counts[kind];
+
+      // Count the operations whose SRAM read was older than the in-flight table, where the
+      // newer record came from an operation of the other kind
+      for (int t = 0; t < 2; ++t) {
+        if (!hit[t]) continue;
+        auto last = last_writer.find(bucket[t]);
+        bool from_table = (in_flight >> t) & 1;
+        if (from_table && last != last_writer.end()) {
+          if (kind == kOpRefill && last->second == kOpPacket) ++refill_meets;
+          if (kind == kOpPacket && last->second == kOpRefill) ++packet_meets;
+        }
+        if (kind != kOpHostRead) last_writer[bucket[t]] = kind;
+      }
 
       tally_.expect(cycle >= last_cycle, "meter", where + ": cycle goes backwards");
       last_cycle = cycle;
@@ -885,6 +922,12 @@ class Checker {
     out_ << "check: meter.log " << counts[0] << " packet, " << counts[1] << " refill, " << counts[2]
          << " host write, " << counts[3] << " host read operations; refill pacing off by at most "
          << worst_deviation << " cycles; " << passes << " buckets seen twice\n";
+    out_ << "check: " << refill_meets << " refills found a packet operation's record still in flight, and "
+         << packet_meets << " packet operations a refill's\n";
+    if (min_refill_meets_ >= 0)
+      tally_.expect(refill_meets >= min_refill_meets_, "refill",
+                    std::to_string(refill_meets) + " refills found a packet operation's record in flight, the case asks for " +
+                        std::to_string(min_refill_meets_));
   }
 
   std::map<uint32_t, Record> older_;

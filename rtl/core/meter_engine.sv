@@ -78,7 +78,8 @@ module meter_engine
   output logic [LEN_W-1:0]       log_charge_len,
   output logic                   log_forward,
   output meter_record_t          log_record0,
-  output meter_record_t          log_record1
+  output meter_record_t          log_record1,
+  output logic [1:0]             log_in_flight
 );
 
   // At most six ops ahead of an op compute after its reads are issued, and one more entry can
@@ -604,6 +605,7 @@ module meter_engine
   logic [1:0]                drop_wrap;
   logic [1:0]                hit_drain;
   logic [1:0]                drop_drain;
+  logic [1:0]                comp_in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -656,6 +658,8 @@ module meter_engine
     lane_profile_t comp_profile;
     meter_record_t comp_found;
     meter_record_t search_record;
+    logic          search_stale;
+    logic          comp_found_in_flight;
     meter_record_t lane_current;
     meter_record_t lane_result;
 
@@ -710,7 +714,8 @@ module meter_engine
       .search_bucket    (prep_bucket[lane]),
       .search_computing (comp_valid && comp_writes[lane] && comp_bucket[lane] == prep_bucket[lane]),
       .miss_record      (late_sram),
-      .search_record    (search_record)
+      .search_record    (search_record),
+      .search_stale     (search_stale)
     );
 
     always_ff @(posedge clk) begin
@@ -719,10 +724,13 @@ module meter_engine
         late_sram    <= prep_sram;
       end
       if (late_valid) begin
-        comp_profile <= late_profile;
-        comp_found   <= search_record;
+        comp_profile         <= late_profile;
+        comp_found           <= search_record;
+        comp_found_in_flight <= search_stale;
       end
     end
+
+    assign comp_in_flight[lane] = comp_found_in_flight;
 
 `ifndef SYNTHESIS
     // Ops that read reach the table at least two cycles after the op before them, because each
@@ -807,6 +815,7 @@ module meter_engine
   logic [1:0]                     done_written;
   logic [1:0][RECORD_W-1:0]       done_result;
   logic [1:0][LOCAL_BUCKET_W-1:0] done_bucket;
+  logic [1:0]                     done_in_flight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -823,6 +832,7 @@ module meter_engine
     done_forward <= forward;
     done_lane    <= comp_lane;
     done_result  <= result;
+    done_in_flight <= comp_in_flight;
   end
 
   assign done_bucket = done_op.bucket;
@@ -907,6 +917,7 @@ module meter_engine
       log_hit1    <= done_op.hit[1];
       log_bucket1 <= {1'b1, done_bucket[1]};
       log_record1 <= done_op.hit[1] ? done_result[1] : '0;
+      log_in_flight <= done_op.hit & done_in_flight;
     end else begin
       log_hit0    <= 1'b1;
       log_bucket0 <= {done_lane, done_bucket[done_lane]};
@@ -914,6 +925,7 @@ module meter_engine
       log_hit1    <= 1'b0;
       log_bucket1 <= '0;
       log_record1 <= '0;
+      log_in_flight <= {1'b0, done_in_flight[done_lane]};
     end
   end
 

@@ -15,7 +15,8 @@ module meter_inflight
   input  logic [LOCAL_BUCKET_W-1:0] search_bucket,
   input  logic                      search_computing,
   input  meter_record_t             miss_record,
-  output meter_record_t             search_record
+  output meter_record_t             search_record,
+  output logic                      search_stale
 );
 
   logic                      entry_valid  [DEPTH];
@@ -72,7 +73,9 @@ module meter_inflight
     else                                hit = match_late;
   end
 
-  // Select in the second cycle
+  // Select in the second cycle. The stale flag only feeds the meter log, so synthesis drops it.
+  assign search_stale = hit != '0 && search_record != miss_record;
+
   always_comb begin
     search_record = hit == '0 ? miss_record : '0;
     for (int slot = 0; slot < DEPTH; slot++)

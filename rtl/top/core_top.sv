@@ -148,6 +148,7 @@ module core_top (
   logic                  log_forward;
   meter_record_t         log_record0;
   meter_record_t         log_record1;
+  logic [1:0]            log_in_flight;
   /* verilator lint_on UNUSEDSIGNAL */
 
   lookup_path lookup (
@@ -244,7 +245,8 @@ module core_top (
     .log_charge_len (log_charge_len),
     .log_forward    (log_forward),
     .log_record0    (log_record0),
-    .log_record1    (log_record1)
+    .log_record1    (log_record1),
+    .log_in_flight  (log_in_flight)
   );
 
   refill_walker refill (

@@ -292,10 +292,11 @@ module tb_top;
     if (dut.core.log_valid === 1'b1 && meter_fd != 0) begin
       // Every logged operation but a host read writes both words of each hit bucket
       if (dut.core.log_kind != 2'd3) logged_writes = logged_writes + 2 * (dut.core.log_hit0 + dut.core.log_hit1);
-      $fdisplay(meter_fd, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %018x %018x",
+      $fdisplay(meter_fd, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %018x %018x %0d",
                 core_cycle, dut.core.log_kind, dut.core.log_port, dut.core.log_frame_no, dut.core.log_epoch,
                 dut.core.log_hit0, dut.core.log_bucket0, dut.core.log_hit1, dut.core.log_bucket1,
-                dut.core.log_charge_len, dut.core.log_forward, dut.core.log_record0, dut.core.log_record1);
+                dut.core.log_charge_len, dut.core.log_forward, dut.core.log_record0, dut.core.log_record1,
+                dut.core.log_in_flight);
       meter_ops = meter_ops + 1;
     end
   end

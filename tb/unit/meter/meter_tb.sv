@@ -125,7 +125,8 @@ module meter_tb;
     .log_charge_len (log_charge_len),
     .log_forward    (log_forward),
     .log_record0    (log_record0),
-    .log_record1    (log_record1)
+    .log_record1    (log_record1),
+    .log_in_flight  ()
   );
 
   meter_sram_model sram (
