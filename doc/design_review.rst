@@ -451,17 +451,23 @@ row gives the case that showed it.
      - A core PLL that stops just after a core_clk edge loses the SRAM clock edge after it, and the writes in
        flight are taken with the data of their neighbours. pll_stop failed 6 record checks.
      - medium
-     - Each SRAM controller replays its last four writes after every core reset, and the other core units
-       leave reset 16 cycles later.
+     - Each SRAM controller replays its last writes after every core reset (five since the fix of F10), and
+       the other core units leave reset 16 cycles later.
      - pll_stop (``sram_edges`` requires a lost edge; 6 record failures with the replay disabled)
    * - F10
      - A core reset between the two writes of one meter record clears word 1 in the meter engine before the
        SRAM controller takes it, so the record is left torn with a new word 0 and an old word 1. pll_stop
-       fails 2 record checks on bucket 262,899. A core reset from the RESET register can land in the same
+       failed 2 record checks on bucket 262,899. A core reset from the RESET register can land in the same
        cycle.
      - medium
-     - Open. The meter engine would have to hand both words of a record to the SRAM controller as one request.
-     - pll_stop fails (make full, listed as a known issue)
+     - The meter engine hands word 1's data to the SRAM controller with word 0, and the controller writes word
+       1 in the next cycle from its own copy whatever the reset does. Word 1 always follows word 0, so a
+       refill selected with word 0 reads after word 1. The write history grows from four to five entries,
+       because with four the completed word 1 pushed a damaged write out of the replay (pll_stop then failed
+       on buckets 756 and 262,897).
+     - SRAM controller unit testbench (reset at three points between the two words, for 1 to 3 edges; the old
+       behaviour fails 20 checks), pll_stop (22,643 passed), the meter testbench's pair check and its
+       split_pair mutant, and the pipeline model with whole pairs
    * - F11
      - A transmit PLL that stops just after TX_CTL rises leaves a frame of one preamble byte, which the
        specification allows at a transmit reset, but the testbench counted it as a framing error.

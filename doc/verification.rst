@@ -682,12 +682,11 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
      - 7,632 passed
      - last frame dropped 6,203 ns after its first byte, 3 lost decisions
    * - ``pll_stop``
-     - fail
+     - pass
      - 1.58 / 1.55
-     - 21,459 passed, 2 failed
-     - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 4 meter
-       and 4 trie writes replayed. ``record`` fails twice on the torn record of bucket 262,899 (known issue),
-       so the case runs in ``make full`` (``tb/top/full_cases.txt``) and not in CI
+     - 22,643 passed
+     - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 5 meter
+       and 5 trie writes replayed, no torn record. It runs in ``make full`` (``tb/top/full_cases.txt``)
    * - ``watchdog_lapse``
      - pass
      - 1.42 / 1.40
@@ -762,12 +761,10 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- A core reset that asserts between the two writes of one meter record leaves the record torn, with the new
-  word 0 and the old word 1. The meter engine issues word 1 in the cycle after word 0, and the reset clears it
-  before it reaches the SRAM controller, so the replay cannot repair it. In ``pll_stop`` the core PLL stops
-  right after the word 0 write of bucket 262,899, and ``record`` fails twice at the next operation on that
-  bucket. A core reset by the RESET register can land in the same cycle, although no case shows it. The
-  specification's outcome ("operations in flight are lost") does not hold for that record.
+- The write history of five entries rests on ``pll_stop`` alone. The specification expects a lost SRAM edge
+  to damage only writes of the last 3 cycles, but the trace of ``pll_stop`` with four entries showed a write 4
+  cycles back damaged as well, and the exact depth has not been worked out. The controller's check that a
+  record pair never meets the replay has not been seen to fire.
 - A packet or refill operation that is logged while its record write still waits in the meter engine loses
   that write at a core reset. The model check accepts the record before it, and accepts the bucket's absence
   from ``meter_final.hex`` when that was its first write, so such a loss is not reported as a failure.
