@@ -770,8 +770,10 @@ Known issues
   from ``meter_final.hex`` when that was its first write, so such a loss is not reported as a failure.
 - ``decision_timeout`` and ``rx_reset_end`` take internal signals by hierarchical reference, so they do not run
   on the netlist.
-- ``meter_torn_record`` puts the refill of the flooded bucket 2 cycles after two packet operations, which is
-  the order of the specification's counterexample with packets in place of the first refill. A second refill
+- ``meter_torn_record`` puts the refill of the flooded bucket 6 cycles after two packet operations, which is
+  the order of the specification's counterexample with packets in place of the first refill. The placement
+  depends on the pipeline's timing, so the case requires the refill's SRAM read to be stale
+  (``min_refill_meets``), and a change that moves the refill away fails it. A second refill
   of one bucket within a few cycles cannot happen at the top level, because the walker reaches each bucket once
   per pass.
 - ``watchdog_lapse`` lets the checker accept any frame sent in bypass, so frames that the meter dropped before
