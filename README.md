@@ -126,8 +126,8 @@ Each item is a target not met, a test that fails, a part not built or a weakness
 | MDIO management | no MDIO master is built; the PHYs run on their straps |
 | Later peak-rate change | the record keeps the 19-bit peak field and the profile two reserved words; the meter SRAM budget with bus turns is 61.2 M of 63 M accesses a second, so 1.8 M are left, and a host writing records at the port's full rate during a two-port flood would exceed 63 M; the change itself was not tried |
 | Ordering models cut down | the pipeline model reaches three operations in flight against about five in the RTL; larger sizes did not finish within the time limit |
-| Dropped-header sampler limits | frames whose decision was lost without a time-out are not sampled (copying them broke the 4 us bound); the host reads out at| Full-size case run time | the full-size case takes over two hours in Verilator on a shared machine, so only `make full` runs it; no check asserts that a refill met a packet operation in flight (the meter log shows refills 2 to 19 cycles from one), and random24 is not run on the RTL |
- most about 265,000 entries a second, 8.9% of a two-port flood of dropped minimum frames |
+| Dropped-header sampler limits | frames whose decision was lost without a time-out are not sampled (copying them broke the 4 us bound); the host reads out at most about 265,000 entries a second, 8.9% of a two-port flood of dropped minimum frames |
+| Full-size case run time | the full-size case takes about three hours in Verilator on a shared machine, so only `make full` runs it; random24 is not run on the RTL |
 | Trie growth under churn | after 1,000 random change sets the churned nested24 trie takes 462,160 words, above 458,752, so its copy-on-write reserve is 62,128 words; all changes still land |
 | Checker leniency | cases with a reset, an RXC stop, a PLL failure or a watchdog lapse accept missing frames, missing samples and a record lost at a core reset; the sampler check cannot predict time-outs and overruns |
 | CI time | `bash .ci/run` passed at 551e456 in 1,767 s (29 minutes) and at 58b51a9 in 1,701 s, both while the full-size case and other jobs shared the machine; the CI list grew to 22 top-level cases. Above the twenty-minute aim |
