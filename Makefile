@@ -21,39 +21,102 @@ MODELS   := sim/ecp5_models.sv
 UNIT_TESTS := $(sort $(wildcard tb/unit/*))
 STAMP    := flow/stamp.sh
 
-.PHONY: ci mutants lint test unit-tests model-tests flow-tests top-tests synth pack pnr seeds unit-use model full full-prep clean $(FULL_PARTS)
+# Unit test simulators, and parallel jobs: one per core, at most twelve
+UNIT_SIM ?= all
+JOBS     ?= $(shell cores=$$(nproc 2> /dev/null || echo 4); echo $$(( cores < 12 ? cores : 12 )))
+LOGS     := $(BUILD)/logs
 
-ci: lint test synth pack
-	python3 flow/check_crossings.py $(BUILD)/pack --design $(BUILD)/pack/packed.json --no-timing
+# Stages, each with its own log and result in build/logs
+UNITS        := $(notdir $(UNIT_TESTS))
+TOP_CASES    := $(shell grep -v '^#' tb/top/ci_cases.txt 2> /dev/null)
+PLANTS       := $(shell tb/top/plant.sh --list 2> /dev/null | cut -d' ' -f1)
+VERILATOR_PLANTS := $(shell tb/top/plant.sh --list 2> /dev/null | awk '$$2 == "verilator" { print $$1 }')
+MUTANTS      := $(shell awk -F'\t' 'NR > 1 { print $$1 }' tests/mutations.tsv 2> /dev/null)
+UNIT_STAGES  := $(addprefix unit-,$(UNITS))
+TOP_STAGES   := $(addprefix top-,$(TOP_CASES))
+PLANT_STAGES := $(addprefix plant-,$(PLANTS))
+MUTANT_STAGES := $(addprefix mutant-,$(MUTANTS))
+
+# Builds that others wait for come first, then the longest, so that the stages end together
+TEST_STAGES := model-build top-build $(MUTANT_STAGES) $(UNIT_STAGES) selftest flow-tests model-test model-spec \
+  $(TOP_STAGES) $(PLANT_STAGES)
+CI_STAGES   := synth pack crossings lint $(TEST_STAGES)
+
+.PHONY: ci test unit-tests model-tests top-tests mutants lint flow-tests synth pack crossings pnr seeds unit-use \
+  model full full-prep clean selftest model-build model-test model-spec top-build \
+  $(UNIT_STAGES) $(TOP_STAGES) $(PLANT_STAGES) $(MUTANT_STAGES)
+
+# Run stages side by side, go on past a failure, and summarize. A stage with no result counts as failed.
+define run-stages
+@test -n "$(UNITS)" || { echo "$(1): FAIL, no unit testbenches in tb/unit"; exit 1; }
+@test -n "$(TOP_CASES)" || { echo "$(1): FAIL, no cases in tb/top/ci_cases.txt"; exit 1; }
+@test -n "$(PLANTS)" || { echo "$(1): FAIL, tb/top/plant.sh lists no planted faults"; exit 1; }
+@test -n "$(MUTANTS)" || { echo "$(1): FAIL, tests/mutations.tsv has no rows"; exit 1; }
+@mkdir -p $(LOGS)
+@rm -f $(foreach stage,$(2),$(LOGS)/$(stage).result)
+@echo "$(1): $(words $(2)) stages, $(JOBS) at a time, logs in $(LOGS)"
+@start=$$(date +%s); status=0; \
+  $(MAKE) -k -j $(JOBS) --no-print-directory $(2) || status=$$?; \
+  echo "$(1): summary after $$(( $$(date +%s) - start )) s"; \
+  passed=0; failed=0; \
+  for stage in $(2); do \
+    if grep -qs ": passed in" $(LOGS)/$$stage.result; then passed=$$((passed + 1)); \
+    else failed=$$((failed + 1)); fi; \
+    sed 's/^/  /' $(LOGS)/$$stage.result 2> /dev/null || echo "  $$stage: not run"; \
+  done; \
+  echo "$(1): $$passed passed, $$failed failed"; \
+  [ $$status = 0 ] && [ $$failed = 0 ]
+endef
+
+ci:
+	$(call run-stages,ci,$(CI_STAGES))
+
+test:
+	$(call run-stages,test,$(TEST_STAGES))
+
+unit-tests:
+	$(call run-stages,unit-tests,$(UNIT_STAGES) selftest)
+
+model-tests:
+	$(call run-stages,model-tests,model-build model-test model-spec)
+
+top-tests:
+	$(call run-stages,top-tests,model-build top-build $(TOP_STAGES) $(PLANT_STAGES))
+
+mutants:
+	$(call run-stages,mutants,$(MUTANT_STAGES))
 
 # Lint the whole design with the primitive models
 lint:
-	@echo "lint: verilator on $(words $(RTL)) RTL files"
-	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(TOP) flow/lint.vlt $(MODELS) $(RTL)
-	@echo "lint: clean"
+	@flow/run_logged.sh "lint of $(words $(RTL)) RTL files" $(LOGS)/lint.log \
+	  verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(TOP) flow/lint.vlt $(MODELS) $(RTL)
 
-test: unit-tests model-tests flow-tests top-tests mutants
+# Unit testbenches, in Verilator only in CI
+$(UNIT_STAGES): unit-%:
+	@flow/run_logged.sh "unit test $*" $(LOGS)/$@.log tb/unit/$*/run.sh $(UNIT_SIM)
 
-# Simulators and parallel jobs; CI runs the unit tests in Verilator only
-UNIT_SIM ?= all
-JOBS     ?= 6
-LOGS     := $(BUILD)/logs
+selftest:
+	@flow/run_logged.sh "model self-tests" $(LOGS)/$@.log \
+	  tb/models/selftest/run.sh $(if $(filter all,$(UNIT_SIM)),both,$(UNIT_SIM))
 
-# Run every unit testbench side by side; a unit folder without run.sh counts as a failure
-unit-tests:
-	@for unit in $(UNIT_TESTS); do test -x $$unit/run.sh || { echo "unit test: $$unit has no run.sh"; exit 1; }; done
-	@echo "unit tests: $(UNIT_TESTS) in $(UNIT_SIM)"
-	printf '%s\n' $(UNIT_TESTS) | xargs -P $(JOBS) -I{} sh -c \
-	  'flow/run_logged.sh "unit test {}" $(LOGS)/$$(basename {}).log {}/run.sh $(UNIT_SIM)'
-	@echo "unit tests: model self-tests"
-	flow/run_logged.sh "model self-tests" $(LOGS)/selftest.log tb/models/selftest/run.sh $(if $(filter all,$(UNIT_SIM)),both,$(UNIT_SIM))
+# Build the reference model once, four files at a time, because every top-level case waits for it
+model-build:
+	@flow/run_logged.sh "model build" $(LOGS)/$@.log $(MAKE) -C model -j 4
 
-model-tests:
-	$(MAKE) -C model test
-	$(MAKE) -C model/spec_tests
+model-test: model-build
+	@flow/run_logged.sh "model tests" $(LOGS)/$@.log $(MAKE) -C model test
+
+# Specification tests link the model built above
+model-spec: model-build
+	@flow/run_logged.sh "model specification tests" $(LOGS)/$@.log \
+	  $(MAKE) -C model/spec_tests MODEL_DIR=$(CURDIR)/$(BUILD)/model
 
 # Check the pins, and check that the pin check catches a wrong ball
 flow-tests:
+	@flow/run_logged.sh "flow tests" $(LOGS)/$@.log $(MAKE) --no-print-directory flow-checks
+
+.PHONY: flow-checks
+flow-checks:
 	python3 flow/check_pins.py $(LPF)
 	@echo "flow test: pin check on tests/cases/pins_bad.lpf must fail"
 	@if python3 flow/check_pins.py $(LPF) tests/cases/pins_bad.lpf; then \
@@ -66,32 +129,46 @@ flow-tests:
 	@echo "flow test: stamp reruns on content, not dates"
 	flow/test_stamp.sh $(BUILD)/flow-tests
 
-# Short top-level cases listed by the testbench, side by side after one shared build
-top-tests:
-	@test -f tb/top/ci_cases.txt || { echo "top tests: tb/top/ci_cases.txt missing"; exit 1; }
-	grep -v '^#' tb/top/ci_cases.txt | xargs -P $(JOBS) -I{} \
-	  flow/run_logged.sh "top test {}" $(LOGS)/top-{}.log tb/top/run.sh {}
-	flow/run_logged.sh "testbench planted faults" $(LOGS)/plant.log tb/top/plant.sh
+# Build the top-level simulator once for the cases and the planted faults
+top-build:
+	@flow/run_logged.sh "top-level Verilator build" $(LOGS)/$@.log tb/top/run.sh --build-only verilator
 
-# Planted faults in the design and constraints must each be caught
-mutants:
-	python3 flow/mutate.py run --work $(BUILD)/mutants
+# Short top-level cases listed by the testbench
+$(TOP_STAGES): top-%: model-build top-build
+	@flow/run_logged.sh "top test $*" $(LOGS)/$@.log tb/top/run.sh $*
+
+# Planted faults in the testbench checks. Those in Verilator wait for its build, and one in Icarus builds its own.
+$(PLANT_STAGES): plant-%: model-build
+	@flow/run_logged.sh "planted fault $*" $(LOGS)/$@.log tb/top/plant.sh $*
+
+$(addprefix plant-,$(VERILATOR_PLANTS)): top-build
+
+# Planted faults in the design and constraints, each in its own copy of the tree
+$(MUTANT_STAGES): mutant-%:
+	@flow/run_logged.sh "design mutant $*" $(LOGS)/$@.log python3 flow/mutate.py run --work $(BUILD)/mutants --only $*
 
 # Synthesize into build/synth
 synth:
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' $(MODELS) $(RTL) > $(BUILD)/synth/sources.f
-	$(STAMP) $(BUILD)/synth/synth.stamp $(BUILD)/synth/sources.f $(MODELS) $(RTL) flow/synth.ys -- \
+	@flow/run_logged.sh synthesis $(LOGS)/$@.log \
+	  $(STAMP) $(BUILD)/synth/synth.stamp $(BUILD)/synth/sources.f $(MODELS) $(RTL) flow/synth.ys -- \
 	  yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
 	@grep -A40 "=== $(TOP) ===" $(BUILD)/synth/utilization.txt | grep -E "LUT4|TRELLIS_FF|DP16KD|CCU2C|TRELLIS_IO|EHXPLLL|MULT" || true
 
 # Pack for the device
 pack: synth
 	@mkdir -p $(BUILD)/pack
-	$(STAMP) $(BUILD)/pack/pack.stamp $(BUILD)/synth/mastiff_top.json $(LPF) -- \
-	  nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/mastiff_top.json --lpf $(LPF) --pack-only \
-	    --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/nextpnr.log
-	python3 flow/check_ioff.py $(BUILD)/pack/packed.json
+	@flow/run_logged.sh packing $(LOGS)/$@.log sh -c '\
+	  $(STAMP) $(BUILD)/pack/pack.stamp $(BUILD)/synth/mastiff_top.json $(LPF) -- \
+	    nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/mastiff_top.json --lpf $(LPF) --pack-only \
+	      --write $(BUILD)/pack/packed.json --log $(BUILD)/pack/nextpnr.log && \
+	  python3 flow/check_ioff.py $(BUILD)/pack/packed.json'
+
+# Structural clock-crossing check of the packed netlist
+crossings: pack
+	@flow/run_logged.sh "crossing check" $(LOGS)/$@.log \
+	  python3 flow/check_crossings.py $(BUILD)/pack --design $(BUILD)/pack/packed.json --no-timing
 
 # Resource use per unit, from a synthesis that keeps the hierarchy
 unit-use:
@@ -118,10 +195,14 @@ model:
 # Release runs outside CI, side by side, each into its own log: both simulators, every seed, coverage,
 # the four-state and netlist runs, the full-size case, the long top-level cases and the ordering models
 FULL_PARTS := full-ci full-seeds full-fourstate full-coverage full-netlist full-size full-cases full-churn full-model full-use
+.PHONY: $(FULL_PARTS)
+
+# The parts share the machine, so each keeps to six jobs
+FULL_JOBS ?= 6
 
 full:
 	@echo "full: $(FULL_PARTS), logs in $(LOGS)/full-*.log"
-	@$(MAKE) -k -j $(words $(FULL_PARTS)) $(FULL_PARTS); status=$$?; \
+	@$(MAKE) -k -j $(words $(FULL_PARTS)) $(FULL_PARTS) JOBS=$(FULL_JOBS); status=$$?; \
 	  echo "full: summary"; grep -h "^full-[a-z]*: \(passed\|FAILED\)" $(LOGS)/full-summary-*.txt; \
 	  exit $$status
 

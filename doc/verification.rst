@@ -101,7 +101,8 @@ The script builds the model, generates ``build/tb/<case>/stim`` from ``tests/cas
 simulator once per set of sources (Verilator by default), simulates into ``build/tb/<case>/out`` and runs the
 model check. It exits non-zero if the simulator fails, ``summary.txt`` is missing or has a ``FAIL`` line, or the
 check reports a failure or no summary line. ``TB_TIMEOUT_US`` sets the simulation time-out, which is otherwise twice the traffic time of the case and at least 5,000 us.
-``make test`` runs every case listed in ``tb/top/ci_cases.txt``. ``make full`` runs the longer cases of
+With ``--build-only`` and no case, the script builds the simulator and stops. ``make test`` does this once and
+then runs every case listed in ``tb/top/ci_cases.txt`` side by side. ``make full`` runs the longer cases of
 ``tb/top/full_cases.txt`` and the cases that fail on a known issue, one case name and any plusargs a line.
 
 The testbench also writes ``meter.log``, one line per operation that the meter engine logs, taken from the engine's
@@ -497,7 +498,8 @@ Planted faults in the testbench checks
 
 ``tb/top/plant.sh`` shows that each testbench check can fail. It runs a case once per planted fault, selected by
 the plusarg ``+PLANT=<check>``, four at a time, and it passes only if every run fails with the expected ``FAIL``
-line.
+line. Faults named on its command line run alone, so ``make test`` runs each fault as a stage of its own, and
+``--list`` prints the names and simulators.
 
 .. list-table::
    :header-rows: 1

@@ -8,26 +8,29 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 export TMPDIR=${TMPDIR:-/tmp}
 
+usage="usage: $0 <case>|--build-only [icarus|verilator] [--netlist] [--coverage]"
 case_name=""
 simulator=verilator
 netlist=0
 coverage=0
+build_only=0
 for argument in "$@"; do
   case $argument in
     icarus|verilator) simulator=$argument ;;
     --netlist) netlist=1 ;;
     --coverage) coverage=1 ;;
-    -*) echo "usage: $0 <case> [icarus|verilator] [--netlist] [--coverage]" >&2; exit 2 ;;
+    --build-only) build_only=1 ;;
+    -*) echo "$usage" >&2; exit 2 ;;
     *) case_name=$argument ;;
   esac
 done
-if [ -z "$case_name" ]; then
-  echo "usage: $0 <case> [icarus|verilator] [--netlist] [--coverage]" >&2
+if [ -z "$case_name" ] && [ $build_only = 0 ]; then
+  echo "$usage" >&2
   exit 2
 fi
 
 case_file=tests/cases/$case_name.case
-if [ ! -f "$case_file" ]; then
+if [ $build_only = 0 ] && [ ! -f "$case_file" ]; then
   echo "run: FAIL, no $case_file"
   exit 1
 fi
@@ -49,21 +52,23 @@ out=$work/out
 model=$root/build/model/mastiff-model
 
 # Build the model and generate the stimulus
-echo "run: $case_name on $variant"
-mkdir -p "$root/build/tb"
-make -s -C model > "$root/build/tb/model-build.log" 2>&1 || {
-  tail -20 "$root/build/tb/model-build.log"; echo "run: FAIL, model build"; exit 1; }
-# Refuse a second run into the same folder
-mkdir -p "$work"
-exec 8> "$work/lock"
-flock -n 8 || { echo "run: FAIL, another run of $case_name is using $work"; exit 1; }
-rm -rf "$stim" "$out"
-mkdir -p "$stim" "$out"
-"$model" gen "$case_file" "$stim" | tee "$work/gen.log" || { echo "run: FAIL, model gen"; exit 1; }
+if [ $build_only = 0 ]; then
+  echo "run: $case_name on $variant"
+  mkdir -p "$root/build/tb"
+  make -s -C model > "$root/build/tb/model-build.log" 2>&1 || {
+    tail -20 "$root/build/tb/model-build.log"; echo "run: FAIL, model build"; exit 1; }
+  # Refuse a second run into the same folder
+  mkdir -p "$work"
+  exec 8> "$work/lock"
+  flock -n 8 || { echo "run: FAIL, another run of $case_name is using $work"; exit 1; }
+  rm -rf "$stim" "$out"
+  mkdir -p "$stim" "$out"
+  "$model" gen "$case_file" "$stim" | tee "$work/gen.log" || { echo "run: FAIL, model gen"; exit 1; }
 
-# Allow twice the traffic time, at least 5 ms
-last_us=$(grep -o "last frame at about [0-9]* us" "$work/gen.log" | awk '{ if ($5 > m) m = $5 } END { print m + 0 }')
-timeout_us=${TB_TIMEOUT_US:-$(( 2 * last_us > 5000 ? 2 * last_us : 5000 ))}
+  # Allow twice the traffic time, at least 5 ms
+  last_us=$(grep -o "last frame at about [0-9]* us" "$work/gen.log" | awk '{ if ($5 > m) m = $5 } END { print m + 0 }')
+  timeout_us=${TB_TIMEOUT_US:-$(( 2 * last_us > 5000 ? 2 * last_us : 5000 ))}
+fi
 
 # Collect the sources
 packages="rtl/pkg/mastiff_pkg.sv $(ls rtl/*/*_pkg.sv | grep -v '^rtl/pkg/mastiff_pkg.sv$' | sort)"
@@ -120,6 +125,10 @@ if [ "$(cat "$build/hash" 2>/dev/null)" != "$hash" ]; then
   echo "$hash" > "$build/hash"
 fi
 flock -u 9
+if [ $build_only = 1 ]; then
+  echo "run: $simulator model of the design is built"
+  exit 0
+fi
 
 # Simulate
 echo "run: simulating into $out"
