@@ -103,7 +103,7 @@ model check. It exits non-zero if the simulator fails, ``summary.txt`` is missin
 check reports a failure or no summary line. ``TB_TIMEOUT_US`` sets the simulation time-out, which is otherwise twice the traffic time of the case and at least 5,000 us.
 With ``--build-only`` and no case, the script builds the simulator and stops. ``make test`` does this once and
 then runs every case listed in ``tb/top/ci_cases.txt`` side by side. ``make full`` runs the longer cases of
-``tb/top/full_cases.txt`` and the cases that fail on a known issue, one case name and any plusargs a line.
+``tb/top/full_cases.txt``, one case name and any plusargs a line.
 
 The testbench also writes ``meter.log``, one line per operation that the meter engine logs, taken from the engine's
 log port by a hierarchical reference. The port is sampled 1 ps after each core clock edge, so an operation
@@ -688,7 +688,7 @@ last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads
      - 1.58 / 1.55
      - 22,643 passed
      - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 5 meter
-       and 5 trie writes replayed, no torn record. It runs in ``make full`` (``tb/top/full_cases.txt``)
+       and 5 trie writes replayed, no torn record
    * - ``watchdog_lapse``
      - pass
      - 1.42 / 1.40
