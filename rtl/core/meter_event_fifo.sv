@@ -26,24 +26,34 @@ module meter_event_fifo #(
   logic [DEPTH_LOG2:0]   stored;
   logic                  push;
   logic                  fetch;
+  logic                  move;
   logic                  take;
+  logic [WIDTH-1:0]      read_word;
+  logic                  read_full;
 
   logic [DEPTH_LOG2:0] count_next;
 
-  // The output register counts toward the depth, so count never passes DEPTH.
+  // The read word and the output register count toward the depth, so count never passes DEPTH.
   assign push       = wvalid && !full;
   assign count_next = count + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(take);
   assign take  = rvalid && rready;
-  assign fetch = (stored != '0) && (!rvalid || take);
+  assign move  = read_full && (!rvalid || take);
+  assign fetch = (stored != '0) && (!read_full || move);
 
   // Write port
   always_ff @(posedge clk) begin
     if (push) memory[write_pointer] <= wdata;
   end
 
-  // Read port into the output register
+  // Read port
   always_ff @(posedge clk) begin
-    if (fetch) rdata <= memory[read_pointer];
+    if (fetch) read_word <= memory[read_pointer];
+  end
+
+  // Copy the read word into a fabric register before it leaves. The EBRs can be placed far from
+  // the register file, and their slow output and word mux would otherwise feed its read mux.
+  always_ff @(posedge clk) begin
+    if (move) rdata <= read_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -51,6 +61,7 @@ module meter_event_fifo #(
       write_pointer <= '0;
       read_pointer  <= '0;
       stored        <= '0;
+      read_full     <= 1'b0;
       rvalid        <= 1'b0;
       count         <= '0;
       full          <= 1'b0;
@@ -58,7 +69,9 @@ module meter_event_fifo #(
       if (push)  write_pointer <= write_pointer + 1'b1;
       if (fetch) read_pointer  <= read_pointer + 1'b1;
       stored <= stored + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(fetch);
-      if (fetch)     rvalid <= 1'b1;
+      if (fetch)     read_full <= 1'b1;
+      else if (move) read_full <= 1'b0;
+      if (move)      rvalid <= 1'b1;
       else if (take) rvalid <= 1'b0;
       count <= count_next;
       full  <= count_next == (DEPTH_LOG2 + 1)'(DEPTH);

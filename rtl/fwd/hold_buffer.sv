@@ -267,15 +267,14 @@ module hold_buffer
   logic [PREFETCH_LOG2-1:0] prefetch_write, prefetch_read;
   logic [PREFETCH_LOG2:0]   prefetch_count;
   logic [DEPTH_LOG2:0]      pop_ptr, release_ptr, head_next;
-  logic                     pop, load, load_queued, push_queue;
+  logic                     pop;
 
   // Only a slot below the synchronized write pointer is ever read, so a read never meets a write.
   assign fetch = read_ptr != write_ptr_rclk &&
                  prefetch_count + {2'b0, fetch_q} + {2'b0, fetch_qq} < (PREFETCH_LOG2 + 1)'(1 << PREFETCH_LOG2);
-  assign pop         = entry_pop && entry_valid && !skip;
-  assign load        = !entry_valid || pop;
-  assign load_queued = load && prefetch_count != '0;
-  assign push_queue  = fetch_qq && !(load && prefetch_count == '0);
+
+  // The forwarder pops only a valid entry and never while it skips, which is checked below.
+  assign pop = entry_pop;
 
   always_ff @(posedge rclk) begin
     if (fetch) read_data <= storage[read_ptr[DEPTH_LOG2-1:0]];
@@ -292,11 +291,40 @@ module hold_buffer
     if (fetch && fetch_distance >= (DEPTH_LOG2 + 1)'(DEPTH))
       $fatal(1, "hold_buffer: slot %0d fetched with %0d words stored", read_ptr, stored_count);
   end
+
+  // check the pop handshake
+  always @(posedge rclk) begin
+    if (entry_pop && !entry_valid) $fatal(1, "hold_buffer: entry popped while empty");
+    if (entry_pop && skip)         $fatal(1, "hold_buffer: entry popped while skipping");
+  end
 `endif
 
+  // Prepare the queue update for a loaded output register and for a held one, from registers
+  // only. The pop and the skip then select at the last logic level, because both come late
+  // from the forwarder's state.
+  logic                     queue_empty, valid_loaded;
+  logic [PREFETCH_LOG2:0]   count_loaded, count_held, count_idle;
+  logic [PREFETCH_LOG2-1:0] write_loaded, write_idle, read_loaded, read_idle;
+  logic [17:0]              entry_loaded;
+
+  assign queue_empty  = prefetch_count == '0;
+  assign valid_loaded = fetch_qq || !queue_empty;
+  assign entry_loaded = queue_empty ? read_data_q : prefetch[prefetch_read];
+  assign count_loaded = queue_empty ? '0 : prefetch_count + {2'b0, fetch_qq} - 1'b1;
+  assign count_held   = prefetch_count + {2'b0, fetch_qq};
+  assign write_loaded = queue_empty ? prefetch_write : prefetch_write + {1'b0, fetch_qq};
+  assign read_loaded  = queue_empty ? prefetch_read : prefetch_read + 1'b1;
+
+  // an empty output register loads without a pop
+  assign count_idle = entry_valid ? count_held : count_loaded;
+  assign write_idle = entry_valid ? prefetch_write + {1'b0, fetch_qq} : write_loaded;
+  assign read_idle  = entry_valid ? prefetch_read : read_loaded;
+
+  // A word that bypasses the queue is written into its free tail slot as well, so the write
+  // does not wait for the pop.
   always_ff @(posedge rclk) begin
     read_data_q <= read_data;
-    if (push_queue) prefetch[prefetch_write] <= read_data_q;
+    if (fetch_qq) prefetch[prefetch_write] <= read_data_q;
   end
 
   always_ff @(posedge rclk or negedge rrst_n) begin
@@ -333,23 +361,21 @@ module hold_buffer
         prefetch_read  <= '0;
         prefetch_count <= '0;
         pop_ptr        <= head_next;
+      end else if (pop) begin
+        entry          <= entry_loaded;
+        entry_valid    <= valid_loaded;
+        prefetch_write <= write_loaded;
+        prefetch_read  <= read_loaded;
+        prefetch_count <= count_loaded;
+        pop_ptr        <= pop_ptr + 1'b1;
       end else begin
-        // output register, loaded from the queue or straight from the memory
-        if (load) begin
-          if (load_queued) begin
-            entry       <= prefetch[prefetch_read];
-            entry_valid <= 1'b1;
-          end else begin
-            entry       <= read_data_q;
-            entry_valid <= fetch_qq;
-          end
+        if (!entry_valid) begin
+          entry       <= entry_loaded;
+          entry_valid <= valid_loaded;
         end
-
-        if (push_queue)  prefetch_write <= prefetch_write + 1'b1;
-        if (load_queued) prefetch_read  <= prefetch_read + 1'b1;
-        prefetch_count <= prefetch_count + {2'b0, push_queue} - {2'b0, load_queued};
-
-        if (pop) pop_ptr <= pop_ptr + 1'b1;
+        prefetch_write <= write_idle;
+        prefetch_read  <= read_idle;
+        prefetch_count <= count_idle;
       end
 
       // one cycle stale after a skip, while the reader waits for the next start word
