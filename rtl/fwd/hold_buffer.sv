@@ -62,17 +62,16 @@ module hold_buffer
     return value ^ (value >> 1);
   endfunction
 
+  // Reduce each bit on its own. Synthesis maps the usual bit-serial loop to a chain of one LUT per bit.
   function automatic logic [DEPTH_LOG2:0] from_gray(logic [DEPTH_LOG2:0] value);
     logic [DEPTH_LOG2:0] result;
-    result[DEPTH_LOG2] = value[DEPTH_LOG2];
-    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= DEPTH_LOG2; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
   function automatic logic [STAMP_W-1:0] stamp_from_gray(logic [STAMP_W-1:0] value);
     logic [STAMP_W-1:0] result;
-    result[STAMP_W-1] = value[STAMP_W-1];
-    for (int i = STAMP_W - 2; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i < STAMP_W; i++) result[i] = ^(value >> i);
     return result;
   endfunction
 
