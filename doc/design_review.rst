@@ -529,10 +529,22 @@ row gives the case that showed it.
      - runs/2026-12-21-pnr-timing-fix.rst (seeds 2 and 4 meet every clock); the sampler unit testbench checks
        the position between samples
    * - F19
-     - After F17 and F18, seed 1 misses ``tx_clk`` by 0.1 MHz in pair B's return buffer, and seed 3 misses
-       ``core_clk`` at 89.4 MHz on a path from the event FIFO's EBR, placed in row 22 far from the meter engine,
-       to the register file.
+     - After F17 and F18, seed 1 misses ``tx_clk`` at 124.9 MHz on a path from pair B's return forwarder
+       through the return buffer's pop, output-register load and queue push into its prefetch count (10 LUT
+       levels), and seed 3 misses ``core_clk`` at 89.4 MHz on a path from the event FIFO's EBR, placed in row
+       22 far from the meter engine, through the register file's read mux.
      - medium
-     - Open. The committed seed is 2, which meets every clock, as does seed 4. Constraining the event FIFO's
-       EBRs to the right region and shortening the return buffer's frame-end path are the next steps.
-     - runs/2026-12-21-pnr-timing-fix.rst
+     - The hold buffer prepares its queue update with and without a pop from registers, so the pop and the
+       skip select at the last level (7 levels), and it stops a simulation if a pop meets an empty output
+       register or a skip. The event FIFO copies its EBR read word into a fabric register before it leaves,
+       so a word pushed into an empty FIFO appears one core cycle later. The event FIFO's EBRs are still not
+       constrained to a region.
+     - runs/2026-12-21-pnr-return-event-fix.rst (all four seeds meet every clock); the frame, host and meter
+       unit testbenches; the two pop checks each stop the frame testbench on a planted forwarder fault
+   * - F20
+     - After F19 the worst ``tx_clk`` path on every seed is the bit-serial gray-to-binary conversion of a hold
+       buffer's synchronized pointer, mapped to a chain of 11 LUTs (6.99 to 7.53 ns, 132.8 MHz on seed 4).
+     - low
+     - Each bit is the XOR reduction of the bits above it, the same function (all 4,096 values compared) in
+       two or three levels.
+     - the release run's seeds
