@@ -548,3 +548,13 @@ row gives the case that showed it.
      - Each bit is the XOR reduction of the bits above it, the same function (all 4,096 values compared) in
        two or three levels.
      - the release run's seeds
+   * - F21
+     - ``bash .ci/run`` from an empty ``build/`` took 1,604 s, above the twenty-minute aim. The stages ran one
+       after another, the reference model was compiled twice one file at a time, and the four design mutants
+       ran one after another.
+     - medium
+     - ``make ci`` runs each unit testbench, case, planted fault, mutant and flow stage as its own stage under
+       ``make -k -j``, after one model build and one top-level Verilator build, with a line per stage at the
+       end. A stage without a result counts as failed.
+     - ``bash .ci/run`` from an empty ``build/`` and HOME: 601 s and 341 s on a shared machine; a planted
+       missing case and a planted build error each fail the run

@@ -18,15 +18,19 @@ The test command is
 
     bash .ci/run
 
-It installs the Debian packages it needs, checks that the FPGA tools are present, and runs `make ci UNIT_SIM=verilator`:
-Verilator lint of the whole design, the unit testbenches, the reference model's tests (including the three 256K-prefix
-capacity lists), the pin, hold-check and stamp tests of the flow, the short top-level cases of `tb/top/ci_cases.txt`
-against the reference model, the planted faults of the testbench and of `tests/mutations.tsv`, synthesis, packing for
-the device and the structural clock-crossing check.
+It installs the Debian packages it needs, checks that the FPGA tools are present, and runs `make ci UNIT_SIM=verilator`.
+That target runs its stages side by side, one per core and at most twelve at a time (`JOBS=<n>` sets another
+number): Verilator lint of the whole design, each unit testbench, the reference model's tests (including the three
+256K-prefix capacity lists), the pin, hold-check and stamp tests of the flow, each short top-level case of
+`tb/top/ci_cases.txt` against the reference model, each planted fault of the testbench and each row of
+`tests/mutations.tsv`, synthesis, packing for the device and the structural clock-crossing check. The reference model
+and the top-level Verilator model are built once, before the stages that use them. Each stage writes its own log to
+`build/logs/<stage>.log`, and a failing stage does not stop the others. The run ends with one line for each stage and
+a count of passed and failed stages, and it fails if any stage failed or did not run.
 
 | Target | What it runs |
 |---|---|
-| `make ci` | the CI set above (`UNIT_SIM=all` adds Icarus to the unit tests) |
+| `make ci` | the CI set above, side by side (`UNIT_SIM=all` adds Icarus to the unit tests) |
 | `make pnr` | place and route on the committed seed inside the floorplan regions, timing, hold, I/O register and routed crossing checks, bitstream |
 | `make seeds` | the committed seed (2) and seeds 1, 3 and 4 side by side, with a summary |
 | `make model` | the two Murphi ordering models (rumur), outside CI |
