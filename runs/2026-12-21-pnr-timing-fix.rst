@@ -1,17 +1,17 @@
 Place and route after the release timing fixes
 ===============================================
 
-Release 1.0 missed a clock on every seed. Two changes followed, and ``make seeds`` was run again at commit
+The first release candidate (42e583f) missed a clock on every seed. Two changes followed, and ``make seeds`` was run again at commit
 551e456 with the floorplan regions on, in a clone of its own while the release's full-size case was still
 running on the machine.
 
 * The hold buffer registers its storage write (address, data and enable) before the EBR, and the write
-  pointer that crosses to the read side advances from that stage. In the release run ``rgmii_rxc[2]`` missed
+  pointer that crosses to the read side advances from that stage. In the first candidate run ``rgmii_rxc[2]`` missed
   on paths from pair B's frame-end queue into its hold-buffer EBR, which shares EBR row 22 with the sampler.
 * The sampler registers the drop streams of both forwarders at its inputs and restarts its byte position when
-  a sample closes. In the release run ``tx_clk`` missed inside the sampler's byte-taking logic.
+  a sample closes. In the first candidate run ``tx_clk`` missed inside the sampler's byte-taking logic.
 
-.. list-table:: Fmax in MHz, release 1.0 (42e583f) against 551e456
+.. list-table:: Fmax in MHz, the first release candidate (42e583f) against 551e456
    :header-rows: 1
 
    * - Clock
@@ -77,8 +77,7 @@ hold check (75,318 endpoints), the routed crossing check (120 of 120) and the I/
 bitstream packs. ``bash .ci/run`` passed at the same commit in 1,767 s.
 
 The committed seed is 2 from then on, one of the two seeds that meet every clock, and ``make seeds`` runs seeds
-2, 1, 3 and 4. The full-size case and the other release runs were not repeated at 551e456, so release 1.0
-stays at 42e583f with the timing figures of its own run. The placement picture is seed 2
+2, 1, 3 and 4. The full-size case and the other release runs were not repeated at 551e456. The placement picture is seed 2
 (``2026-12-21-pnr-timing-fix.png``).
 
 Not checked: the event FIFO's EBR is not constrained to the right region, so it can land far from the meter

@@ -104,4 +104,4 @@ Not checked
 The EBR ports have no timing arc between them in nextpnr, so the time from a lane write to the
 read of the released entry is covered only by the clock crossing list and its structure check.
 Inside the whole design every sampler crossing met its routed bound. The whole-design clock figures with the
-sampler are in the release 1.0 run record and in the README.
+sampler are in the release run records and in the README.

@@ -1,11 +1,12 @@
-Release 1.0 run
-===============
+First release candidate run
+===========================
 
-Release 1.0 is commit 42e583f. The run was ``make full`` in a fresh clone of that commit with an empty ``build/``
+This run of commit 42e583f was the first release candidate. It missed a clock on every seed and failed
+``pll_stop``, so the release was made later from another commit (see the release 1.0 run record). The run was ``make full`` in a fresh clone of that commit with an empty ``build/``
 folder, started at 00:10 UTC on 2026-12-21 on a 15-core machine that other jobs shared at times. ``make full``
 runs its parts side by side after one synthesis and one model build. The last part, the full-size case, ended
 at 03:20 UTC, and ``make full`` returned 2: the seeds miss timing, ``pll_stop`` fails as a known issue, and three
-summary files could not be written (below). The placement picture of seed 1 is ``2026-12-21-release-1.0.png``.
+summary files could not be written (below). The placement picture of seed 1 is ``2026-12-21-release-candidate-1.png``.
 
 Results
 -------
