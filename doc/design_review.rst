@@ -548,6 +548,18 @@ row gives the case that showed it.
      - Each bit is the XOR reduction of the bits above it, the same function (all 4,096 values compared) in
        two or three levels.
      - the release run's seeds
+   * - F22
+     - A skip moves the hold buffer's read pointer back when the fetch has run past the end of the skipped
+       frame, and the release pointer, which followed the read pointer one slot a cycle, then ran once around
+       the pointer space. The write side saw a full buffer for about 2,048 cycles and then more free slots than
+       there were, so frames overran and unread words could be overwritten. It happens when a frame of at most 3
+       bytes, or a cut frame with at most 3 bytes left, is discarded while the next frame is already fetched.
+     - high
+     - The release pointer follows the pop pointer, which never moves back. The words read ahead count as used
+       until they are popped, 5 of 2,048 slots.
+     - Hold buffer unit testbench (a 2-byte frame skipped with the next frame fetched failed with an overrun
+       at 26 words held and the buffer's own fetch check; random pass, discard and skip orderings at 64 and
+       2,048 entries; five broken copies caught)
    * - F21
      - ``bash .ci/run`` from an empty ``build/`` took 1,604 s, above the twenty-minute aim. The stages ran one
        after another, the reference model was compiled twice one file at a time, and the four design mutants

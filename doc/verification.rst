@@ -482,6 +482,83 @@ The ``mutant`` step runs the testbench on a copy of the controller that never wr
 as before the record pairs, and passes only if the testbench fails (20 failed checks). A run that prints an
 ``ERROR`` from the controller's simulation checks fails.
 
+Core PLL stop testbench
+-----------------------
+
+``tb/unit/pllstop/run.sh [all|icarus|verilator|mutant]`` drives ``sram_ctrl`` against the SRAM model with a
+clock source that can stop. A stop holds core_clk and the SRAM clock pins low after a core_clk edge and before
+the SRAM clock edge that follows it, so the SRAM loses that edge. The core reset asserts while the clock is
+stopped and the request is cleared at once, as a lock loss does, and the reset is held for 2 to 4 edges after
+the clock returns. The request stream is that of the meter engine: up to three record writes back to back, a
+free cycle at each turn, and record reads. After each trial the SRAM model's memory must hold, at every
+address, the last write that the controller accepted, where word 1 of a record counts as accepted with its
+word 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Expected outcome
+   * - stop after each of 14 edges of the stream, reset held 2, 3 and 4 edges
+     - Every word holds its last accepted write. At least one stop must damage a word before the replay,
+       so that the check is not vacuous (37 of 49 stops do).
+   * - a second stop at each of the first 7 edges after the reset ends
+     - The same. The stop before the second reset is placed after word 0 of the third record in a row.
+
+The ``mutant`` step runs three broken copies of the controller, which must each fail: a history of 4 writes,
+which fails only for a stop right after word 0 of the third record in a row, no replay, and word 1 taken only
+from the requester.
+
+Hold buffer unit testbench
+--------------------------
+
+``tb/unit/hold/run.sh [all|icarus|verilator|mutant]`` drives ``hold_buffer`` alone, with an 8 ns receive clock and
+a transmit clock of 7.8 to 8.2 ns. Frames enter as the receive MAC gives them: a start, bytes back to back and an
+end with a random status. The read side is driven as the forwarder drives it. It pops the start word, waits up
+to 6 cycles for a decision, and then passes the frame, discards it, or passes part of it and discards the rest.
+A discard pops entries as they arrive and skips the frame once the head is complete. The bench keeps the
+expected words of every stored frame and checks each popped word, its time stamp (0 to 2 ticks before the read
+time at the frame start), the head status at each skip, and the available count. An overrun is allowed only when
+the bench's count of held words or frames, with a margin of 12 words and 6 frames for the crossings, says the
+buffer is full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Expected outcome
+   * - a 2-byte frame skipped while the next frame is already fetched
+     - The next frame comes out whole, and no overrun follows with the reader keeping up.
+   * - fast reader, then slow reader, then a stalled reader
+     - Every stored frame comes out in order. With the reader stalled the buffer fills and overruns.
+   * - 40 resets in mid-traffic
+     - The reset asserts at a random point of either clock. Half the resets cut a frame, whose remaining bytes
+       and end are ignored. The first cycle after the write side leaves reset carries the cut frame's end or a
+       new start, and the new frame is stored.
+   * - drain after each step
+     - No word is left, and the empty buffer shows no entry, no complete head and nothing available.
+
+It runs at 64 entries with frames of up to 100 bytes, so that the pointers wrap often, and at the full 2,048
+entries with frames of up to 1,518 bytes. The ``mutant`` step runs five broken copies of the buffer at 64
+entries in Icarus: the time stamp converted without its top bit, the bypass word not written into the queue
+tail slot, the head complete before its end word has crossed, the room flag one slot short, and the head status
+bits reordered. Each must fail.
+
+Event FIFO unit testbench
+-------------------------
+
+``tb/unit/events/run.sh [all|icarus|verilator|mutant]`` drives ``meter_event_fifo`` at 8 and at 4,096 words against
+a reference queue, with a push and a pop drawn at random in every cycle. In every cycle the count must equal the
+reference, full must be set exactly when it holds the depth, and a shown word must be the reference's head.
+A word must be shown within 3 cycles of its push into an empty FIFO, within 4 cycles of any push, and within 2
+cycles of the pop of the word before it. Phases run balanced traffic, a full FIFO popped now and then, a push
+and a pop in every cycle, sparse pushes, and 30 resets asserted at a random point of the cycle, each followed by
+a push in the first cycle after it. The ``mutant`` step runs three broken copies, which must each fail: full
+taken from the old count, the output word copied on the memory read, and a pop that clears the valid flag as
+the next word moves in.
+
 Model self-tests
 ----------------
 
@@ -763,10 +840,13 @@ every source line. The figure comes from a fresh clone of the release candidate,
 Known issues
 ------------
 
-- The write history of five entries rests on ``pll_stop`` alone. The specification expects a lost SRAM edge
-  to damage only writes of the last 3 cycles, but the trace of ``pll_stop`` with four entries showed a write 4
-  cycles back damaged as well, and the exact depth has not been worked out. The controller's check that a
-  record pair never meets the replay has not been seen to fire.
+- The write history of five entries is checked by ``pll_stop`` and by the core PLL stop testbench, which
+  stops the clock after every edge of a stream with up to three record writes in a row. With four entries the
+  testbench fails only for a stop right after word 0 of the third record in a row, where the writes of the 3
+  cycles before the last edge, the write of the last edge and the record's word 1 are 5 writes. The
+  testbench's SRAM loses exactly one edge, and the core reset asserts before the clock returns. A clock that
+  returns before the reset asserts is not covered, and the specification does not state that it cannot. The
+  controller's check that a record pair never meets the replay has not been seen to fire.
 - A packet or refill operation that is logged while its record write still waits in the meter engine loses
   that write at a core reset. The model check accepts the record before it, and accepts the bucket's absence
   from ``meter_final.hex`` when that was its first write, so such a loss is not reported as a failure.

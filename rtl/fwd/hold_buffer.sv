@@ -347,8 +347,9 @@ module hold_buffer
       else if (fetch) read_ptr <= read_ptr + 1'b1;
 
       // Release slots to the writer one a cycle, even after a skip, so the gray code that
-      // crosses changes in one bit at a time.
-      if (release_ptr != read_ptr) begin
+      // crosses changes in one bit at a time. Follow the pop pointer, because a skip moves the
+      // read pointer back when the fetch has run past the end of the skipped frame.
+      if (release_ptr != pop_ptr) begin
         release_ptr <= release_ptr + 1'b1;
         read_gray   <= to_gray(release_ptr + 1'b1);
       end
