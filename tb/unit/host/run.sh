@@ -15,7 +15,7 @@ rtl="$root/rtl/pkg/mastiff_pkg.sv $root/rtl/common/sync_bit.sv $root/rtl/common/
 bench="$root/tb/unit/host/host_tb.sv"
 status=0
 
-# Print the summary line of a log and return 0 only for a clean pass.
+# Print the summary line of a log, after an optional label, and return 0 only for a clean pass.
 result() {
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -n 1)
   if [ -z "$summary" ]; then
@@ -23,7 +23,7 @@ result() {
     return 1
   fi
   grep '^FAIL' "$1" | head -n 5 | sed 's/^/  /'
-  echo "  $summary"
+  echo "  ${2:-}$summary"
   [ "${summary#* passed, }" = "0 failed" ]
 }
 
@@ -81,7 +81,7 @@ if [ "$simulators" = all ] || [ "$simulators" = mutant ]; then
   elif ! grep -q '^[0-9]* passed, [0-9]* failed$' "$build/mutant.log"; then
     echo "mutant: FAIL, the run did not finish"
     status=1
-  elif result "$build/mutant.log"; then
+  elif result "$build/mutant.log" "mutant run: "; then
     echo "mutant: FAIL, the broken abort rule was not detected"
     status=1
   else
@@ -107,7 +107,7 @@ if [ "$simulators" = all ] || [ "$simulators" = mutant ]; then
   elif ! grep -q '^[0-9]* passed, [0-9]* failed$' "$build/mutant_busy.log"; then
     echo "mutant: FAIL, the run did not finish"
     status=1
-  elif result "$build/mutant_busy.log"; then
+  elif result "$build/mutant_busy.log" "mutant run: "; then
     echo "mutant: FAIL, the overwritten meter operation was not detected"
     status=1
   else
