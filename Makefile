@@ -116,6 +116,7 @@ flow-tests:
 	@flow/run_logged.sh "flow tests" $(LOGS)/$@.log $(MAKE) --no-print-directory flow-checks
 
 .PHONY: flow-checks
+IO_PATHS_LPF := tests/cases/io_paths_good/pins.lpf
 flow-checks:
 	python3 flow/check_pins.py $(LPF)
 	@echo "flow test: pin check on tests/cases/pins_bad.lpf must fail"
@@ -126,6 +127,23 @@ flow-checks:
 	@if python3 flow/check_hold.py tests/cases/hold_bad; then \
 	  echo "flow test: FAIL, short path not caught"; exit 1; \
 	else echo "flow test: PASS, short path caught"; fi
+	@echo "flow test: I/O path figures of tests/cases/io_paths_good"
+	@mkdir -p $(BUILD)/flow-tests
+	python3 flow/io_paths.py --lpf $(IO_PATHS_LPF) tests/cases/io_paths_good | tee $(BUILD)/flow-tests/io_paths_good.txt
+	@grep -q "quad-SPI output enable to pad tristates  *1 pins  *1 connections   1.60 to  1.70 ns" \
+	  $(BUILD)/flow-tests/io_paths_good.txt || { echo "flow test: FAIL, output enable figure wrong"; exit 1; }
+	@grep -q "RGMII receive IDDRX1F outputs to fabric registers  *1 pins  *2 connections   1.20 to  1.70 ns" \
+	  $(BUILD)/flow-tests/io_paths_good.txt || { echo "flow test: FAIL, receive figure behind the LUT missing"; exit 1; }
+	@echo "flow test: PASS, I/O path figures read"
+	@for bad in truncated:"cannot parse" missing:"no timed connection at qspi_pins.0..pad.T"; do \
+	  folder=tests/cases/io_paths_$${bad%%:*}; reason=$${bad#*:}; \
+	  echo "flow test: I/O path figures of $$folder must fail"; \
+	  if python3 flow/io_paths.py --lpf $(IO_PATHS_LPF) $$folder > $(BUILD)/flow-tests/io_paths_bad.txt; then \
+	    echo "flow test: FAIL, $$folder not caught"; exit 1; \
+	  elif grep -q "FAIL, .*$$reason" $(BUILD)/flow-tests/io_paths_bad.txt; then \
+	    echo "flow test: PASS, $$folder caught: $$(tail -n 1 $(BUILD)/flow-tests/io_paths_bad.txt)"; \
+	  else echo "flow test: FAIL, $$folder failed for another reason"; cat $(BUILD)/flow-tests/io_paths_bad.txt; exit 1; fi; \
+	done
 	@echo "flow test: stamp reruns on content, not dates"
 	flow/test_stamp.sh $(BUILD)/flow-tests
 
@@ -188,6 +206,7 @@ seeds: synth
 	python3 flow/check_timing.py --summary $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/report.json)
 	@for s in $(SEEDS); do echo "seeds: hold, seed $$s: $$(tail -n 1 $(BUILD)/pnr/seed$$s/hold.txt 2>/dev/null || echo missing)"; done
 	@for s in $(SEEDS); do grep -q "^hold: [0-9]* passed, 0 failed" $(BUILD)/pnr/seed$$s/hold.txt || { echo "seeds: hold FAILED or missing on seed $$s"; exit 1; }; done
+	python3 flow/io_paths.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) | tee $(BUILD)/pnr/io_paths.txt
 
 model:
 	$(MAKE) -C murphi

@@ -4,8 +4,13 @@ I/O timing budgets
 Every external interface is budgeted here at the pins of the FPGA and of the device on the other side. The
 figures marked *assumed* come from typical data sheets and the board plan, not from a measurement, and you
 must replace them with the figures of the parts that are fitted. nextpnr does not time pad-to-pad or
-clock-injection paths, so the FPGA pad and clock-network delays below are assumed too. Each routed fabric
-delay next to the I/O cells names the place and route it comes from.
+clock-injection paths, so the FPGA pad and clock-network delays below are assumed too.
+
+The routed figures next to the I/O cells are printed by ``flow/io_paths.py``, which ``make seeds`` runs on the
+detailed timing reports of its four seeds. Each figure names the run it comes from. nextpnr gives the arrival
+at each register or pad input from the launching clock edge, so a routed figure includes the clock to Q of the
+launching register and any LUT on the way. A range runs from the earliest arrival at any connection of the
+path to the latest.
 
 Common figures
 --------------
@@ -147,23 +152,32 @@ capture edge 5, which is also where the next write data leaves, and the outputs 
 off. Before a read OE# could fall only once the FPGA has released the bus, and the data would then arrive
 t_oev later, past the setup of the capture edge.
 
-.. list-table:: Routed fabric delays next to the SRAM I/O cells (seed 1)
+.. list-table:: Routed arrival at the SRAM I/O cells (the release candidate c32d08b, seeds 1 to 4)
    :header-rows: 1
 
    * - Path
-     - Routed net delay
+     - Connections per controller
+     - Trie SRAM
+     - Meter SRAM
      - Budget
-   * - Request registers to the address, CE#, WE# and data output registers
-     - 0.85 ns to 3.77 ns
+   * - Request and write data registers to the address, CE#, WE# and data output registers
+     - 58
+     - 1.00 ns to 3.59 ns
+     - 0.85 ns to 3.80 ns
      - one core cycle, 11.11 ns
    * - Write enable to the tristate registers
-     - 2.00 ns to 3.92 ns
+     - 36
+     - 1.38 ns to 4.20 ns
+     - 1.98 ns to 4.22 ns
      - one core cycle
    * - Capture registers to the ``rd_data`` register
-     - 1.10 ns to 3.56 ns
+     - 36
+     - 1.75 ns to 3.96 ns
+     - 1.38 ns to 2.68 ns
      - one core cycle
 
-These paths are register to register with at most one LUT, so they leave more than 6 ns of the core cycle.
+These paths are register to register with at most one LUT, and nextpnr checks them against the core clock.
+The latest arrival, 4.22 ns, leaves 6.89 ns of the core cycle for the setup of the I/O register.
 
 RGMII receive
 -------------
@@ -256,10 +270,10 @@ more than the window of either arrangement, and no fixed delay would close.
 
 nextpnr does not time the pad, the clock network or the delay line, and its report gives no delay for the
 global clock nets, so every figure of the capture window above is assumed. The only routed figures at these
-I/O cells are the nets from the IDDRX1F outputs to the first fabric registers, which nextpnr times within the
-receive clock domains.
+I/O cells are the paths from the IDDRX1F outputs to the first fabric registers, which nextpnr times within the
+receive clock domains. They reach 48 registers over the four ports, directly or through one LUT.
 
-.. list-table:: Routed delays after the receive I/O cells (floorplan regions, 56 connections each)
+.. list-table:: Routed arrival after the receive I/O cells (the release candidate c32d08b)
    :header-rows: 1
 
    * - Path
@@ -269,10 +283,10 @@ receive clock domains.
      - Seed 4
      - Budget
    * - IDDRX1F outputs to the first fabric registers
-     - 0.60 ns to 2.54 ns
-     - 0.60 ns to 2.79 ns
-     - 0.60 ns to 2.79 ns
-     - 0.60 ns to 2.68 ns
+     - 1.24 ns to 3.36 ns
+     - 1.24 ns to 3.65 ns
+     - 1.23 ns to 3.77 ns
+     - 1.24 ns to 3.61 ns
      - one RXC period, 8 ns
 
 nextpnr-ecp5 merges each DELAYG into the I/O logic of its pin, next to the IDDRX1F, and writes the tap
@@ -309,6 +323,25 @@ TX delay turned off.
      - 4.0 - 2.0 - t_skew - 0.2
      - 0.3 ns
 
+The ODDRX1F cells take both data inputs on the rising edge of ``tx_clk``, so the fabric paths to them have one
+transmit clock period. nextpnr times them within ``tx_clk``.
+
+.. list-table:: Routed arrival before the transmit I/O cells (the release candidate c32d08b, 40 connections)
+   :header-rows: 1
+
+   * - Path
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Budget
+   * - Fabric to the TXD and TX_CTL ODDRX1F inputs
+     - 1.05 ns to 2.72 ns
+     - 1.14 ns to 2.37 ns
+     - 1.05 ns to 2.57 ns
+     - 1.20 ns to 2.53 ns
+     - one ``tx_clk`` period, 8 ns
+
 Quad-SPI
 --------
 
@@ -341,8 +374,8 @@ that turns the pads on.
      - assumed
    * - Fabric register to the IO pad
      - 
-     - 2.40 ns
-     - routed, worst of the four seeds of release 1.0 (it includes the clock to Q once more)
+     - 2.08 ns
+     - routed, worst of the four seeds of the release candidate c32d08b (it includes the clock to Q once more)
    * - Register clock to pad (``t_out``)
      - 4.5 ns
      - 4.5 ns
@@ -357,7 +390,7 @@ that turns the pads on.
      - assumed
    * - Slack
      - 7.3 ns
-     - 4.4 ns
+     - 4.7 ns
      -
 
 .. list-table:: Quad-SPI read slack before and after the move
@@ -367,17 +400,20 @@ that turns the pads on.
      - Fabric registers
      - Read data in the I/O cells
    * - Nibble 0 of the first word of each read (output enable)
-     - 1.3 ns (through an inverter)
-     - 4.4 ns (routed, release 1.0)
+     - 1.3 ns (through an inverter, routed 5.53 ns, seed 1 of the first full place and route)
+     - 4.7 ns (routed, the release candidate c32d08b)
    * - Every other nibble (read data)
-     - 1.9 ns (routed 4.87 ns)
+     - 1.9 ns (routed 4.87 ns, seed 1 of the first full place and route)
      - 7.3 ns
 
 The host hold is met by the shortest path, t_out,min plus the board, 3.2 ns even with no SCLK delay at all,
 against a hold of 1.0 ns (assumed). Without the inverter the routed path from the enable register to the
-tristate inputs of the four pads is 1.19 to 2.40 ns on the four seeds of release 1.0, which leaves the output
-enable 4.4 ns. It would gain as much as the read data only if each pad had its own tristate register in its
-I/O cell, sharing the clock enable of the read data and the CS_N clear.
+tristate inputs of the four pads is 1.08 to 2.08 ns on the four seeds of the release candidate c32d08b, which
+leaves the output enable 4.7 ns. It would gain as much as the read data only if each pad had its own tristate
+register in its I/O cell, sharing the clock enable of the read data and the CS_N clear.
+
+The logic that loads the read data registers and their clock enable is timed by nextpnr within ``qspi_sclk``.
+It arrives at 6.17 to 8.60 ns on the four seeds of the release candidate c32d08b, against a period of 20 ns.
 
 Write data from the host is sampled on the rising edge inside the FPGA, half a period after the host launches
 it on the falling edge. The host data then has 10 ns minus its own clock-to-out, and the SCLK injection delay
@@ -391,9 +427,42 @@ the earliest arrival at every endpoint that is launched and captured on the same
 timing report of a routed design, and takes the hold time of the placed cell's pin from the speed 8 timing
 database (0.232 ns for a slice data input, 0.116 ns for a clock enable, up to 0.323 ns for an EBR port). It
 allows 0.3 ns of clock skew (assumed), because nextpnr does not model the clock network. ``flow/pnr.sh`` runs it
-on every place and route, and ``make seeds`` fails if it fails on any seed. The shortest path of every clock is
-a flip-flop fed from its neighbour in the same slice, with an earliest arrival of 0.639 ns, so the worst slack is
-0.108 ns. The figures of each run are in its run record.
+on every place and route, and ``make seeds`` fails if it fails on any seed. It prints the worst slack of each
+clock, and the worst slack in the fabric and at the I/O cells.
+
+.. list-table:: Hold of the release candidate c32d08b (0.3 ns of assumed clock skew)
+   :header-rows: 1
+
+   * - Seed
+     - Endpoints passed
+     - Failed
+     - Worst slack in the fabric
+     - Worst slack at the I/O cells
+   * - 1
+     - 75,739
+     - 0
+     - 0.108 ns
+     - 0.042 ns
+   * - 2
+     - 75,739
+     - 0
+     - 0.108 ns
+     - 0.042 ns
+   * - 3
+     - 75,739
+     - 0
+     - 0.108 ns
+     - 0.042 ns
+   * - 4
+     - 75,739
+     - 0
+     - 0.108 ns
+     - 0.042 ns
+
+In the fabric the worst endpoint of every seed is a flip-flop fed from its neighbour in the same slice, with an
+earliest arrival of 0.639 ns against a hold of 0.231 ns. At the I/O cells it is the data input of an RGMII
+receive IDDRX1F, fed inside its own I/O cell with an earliest arrival of 0.600 ns against a hold of 0.258 ns.
+The data of that register come from the pin, so its real hold margin is the receive window budgeted above.
 
 Three things remain unchecked. The skew of the global clock network is only the assumed 0.3 ns. nextpnr gives
 one route delay for each connection, so the earliest arrival uses the same route delay as setup. Paths between

@@ -90,6 +90,7 @@ def main():
 
     # Walk every endpoint launched and captured on the same clock edge
     worst = {}
+    worst_site = {}
     checked = 0
     failed = 0
     for net in report["detailed_net_timings"]:
@@ -109,6 +110,9 @@ def main():
             clock = re.sub(r"^posedge |^negedge |\$glbnet\$|\$TRELLIS_IO_IN", "", endpoint["event"])
             if clock not in worst or slack < worst[clock][0]:
                 worst[clock] = (slack, earliest, hold, f"{endpoint['cell']}.{endpoint['port']}")
+            site = "I/O cells" if cell_type in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO") else "fabric"
+            if site not in worst_site or slack < worst_site[site][0]:
+                worst_site[site] = (slack, earliest, hold, f"{endpoint['cell']}.{endpoint['port']}")
 
     if checked == 0:
         print("hold: FAIL, no same-clock endpoint found")
@@ -117,6 +121,9 @@ def main():
         verdict = "ok" if slack >= 0 else "FAIL"
         print(f"hold: {clock:12s} worst slack {slack:6.3f} ns (earliest arrival {earliest:.3f}, hold {hold:.3f}, "
               f"skew {args.skew:.3f}) at {where} {verdict}")
+    for site, (slack, earliest, hold, where) in sorted(worst_site.items()):
+        print(f"hold: worst slack in the {site} {slack:.3f} ns (earliest arrival {earliest:.3f}, hold {hold:.3f}) "
+              f"at {where}")
     print(f"hold: {checked - failed} passed, {failed} failed")
     return 1 if failed else 0
 
