@@ -259,14 +259,11 @@ Known issues
 These are the known issues of release 1.0 that a board or software team meets. The README gives each with its
 figure and the run that measured it.
 
-* The netlist of release 1.0 misses one clock on each of its four place and route seeds. A later commit meets
-  every clock on the committed seed (2) and on seed 4, so build the bitstream from that seed.
-* A core reset, from the RESET register or a core PLL failure, that falls between the two writes of one meter
-  record leaves that record with its new word 0 and its old word 1, so its drop counter and peak tokens can be
-  one operation behind.
 * The RGMII receive window keeps about 0.24 ns of setup and hold at the worst corner on assumed tap and clock
   network delays. Confirm the 18-tap setting on your board.
 * The design has no MDIO master, so the PHYs run on their straps.
+* ``core_clk`` keeps only a few MHz of margin above 90 MHz on some place and route seeds. Build the bitstream
+  from the committed seed (2).
 * The watchdog lapses as early as 0.74 of WDOG_TIMEOUT when the on-chip oscillator runs fast.
 * The host can read out at most about 265,000 dropped-header samples a second, so during a flood most dropped
   frames are counted in SAMPLE_LOST. Frames whose decision was lost without a time-out are not sampled.

@@ -657,185 +657,10 @@ line. Faults named on its command line run alone, so ``make test`` runs each fau
 Results
 -------
 
-These runs were made on the design as integrated on this branch, with Verilator 5.046 and Icarus 13. The
-last six cases and the checks ``fail_open``, ``decision_timeout``, ``meter_reads``, ``tx_abort`` and
-``rx_reset_end`` are new. The failures are open findings, and the cases stay in the list.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 10 18 18 30
-
-   * - Case
-     - Result
-     - Worst latency, port 0 / port 2 (us)
-     - Model check
-     - Notes
-   * - ``line_rate``
-     - pass
-     - 1.32 / 1.23
-     - 33,260 passed
-     -
-   * - ``flood_64``
-     - pass
-     - 1.06 / 1.07
-     - 18,020 passed
-     - 300 reads ahead of an older write
-   * - ``flood_1518``
-     - pass
-     - 1.05 / 1.05
-     - 16,590 passed
-     -
-   * - ``commit_mid_traffic``
-     - pass
-     - 1.43 / 1.42
-     - 23,580 passed
-     -
-   * - ``reset_core``
-     - pass
-     - 1.32 / 1.49
-     - 15,011 passed
-     -
-   * - ``reset_tx``
-     - pass
-     - 1.64 / 1.62
-     - 22,804 passed
-     -
-   * - ``reset_rx``
-     - pass
-     - 1.66 / 1.63
-     - 15,424 passed
-     - 2 frames aborted with TX_ER at the resets, 25 and 63 bytes long with the preamble
-   * - ``reset_qspi``
-     - pass
-     - 1.55 / 1.54
-     - 14,965 passed
-     - refill pacing off by at most 8 cycles
-   * - ``rxc_stop``
-     - pass
-     - 1.55 / 1.53
-     - 15,643 passed
-     - 2 frames aborted with TX_ER, 68 bytes long each with the preamble
-   * - ``length_mismatch``
-     - pass
-     - 1.70 / 1.69
-     - 17,978 passed
-     -
-   * - ``latency``
-     - pass
-     - 1.98 / 2.00
-     - 21,282 passed
-     -
-   * - ``vlan_padded``
-     - pass
-     - 1.61 / 1.89
-     - 11,110 passed
-     -
-   * - ``spread_flood_drain``
-     - pass
-     - 1.39 / 1.34
-     - 17,934 passed
-     -
-   * - ``bucket_reuse``
-     - pass
-     - 1.25 / 1.27
-     - 12,775 passed
-     -
-   * - ``pll_fail``
-     - pass
-     - 1.44 / 1.40
-     - 18,947 passed
-     - relays released 280 ns after the transmit PLL lost lock
-   * - ``meter_torn_record``
-     - pass
-     - 1.07 / 1.08
-     - 14,610 passed
-     - 241 reads ahead of an older write, none torn
-   * - ``commit_reuse_two_ports``
-     - pass
-     - 1.64 / 1.61
-     - 14,528 passed
-     -
-   * - ``decision_timeout``
-     - pass
-     - 1.64 / 1.63
-     - 7,632 passed
-     - last frame dropped 6,203 ns after its first byte, 3 lost decisions
-   * - ``pll_stop``
-     - pass
-     - 1.58 / 1.55
-     - 22,643 passed
-     - relays released 240 ns (transmit) and 261 ns (core) after the failures, 1 SRAM clock edge lost, 5 meter
-       and 5 trie writes replayed, no torn record
-   * - ``watchdog_lapse``
-     - pass
-     - 1.42 / 1.40
-     - 49,953 passed
-     - relays released 313 ns after the nominal lapse, 176,863 ns with ``+OSC_SCALE=0.85``
-   * - ``drain_reserve``
-     - pass
-     - 1.85 / 1.90
-     - 135,907 passed
-     - EVENT_COUNT 3,784 before the commit, busy clear 2.4 us after the COMMIT write, 3,784 DRAIN words, no LOST word; 299 s
-   * - ``sampler_flood``
-     - pass
-     - 1.01 / 1.02
-     - 91,088 passed
-     - after the last reset 1,340 samples, 1,024 entries compared, 316 in LOST, stamps 2 cycles behind the
-       release; 9 timed reads, 2 in the first cycle after the reset (both returned 0); 200 s
-   * - ``host_flood``
-     - pass
-     - 1.51 / 1.49
-     - 45,373 passed
-     - 33 trie words and 30 records read back during the flood, STATUS bit 13 never set
-   * - ``host_refused``
-     - pass
-     - 1.79 / 1.78
-     - 14,211 passed
-     - the 17th REUSE refused, 16 buckets re-initialized, nothing at the second commit
-
-Every other case reported 0 failed in the model check and a ``PASS`` on every testbench line. ``reset_qspi`` had
-failed one check on an earlier meter engine, where one refill operation left 13 cycles late while both
-inspected ports ran at line rate; a waiting refill now takes the next issue slot. A case takes 20 to 110 s in
-Verilator on a loaded machine, plus about 40 s when the design has changed and the simulator is rebuilt. The 20
-CI cases took 287 s four at a time, and ``drain_reserve`` takes about 6 minutes, so it runs outside CI.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Run
-     - Result
-   * - Model self-tests, Icarus and Verilator
-     - SRAM 27 passed, PHY 31 passed, quad-SPI 15 passed, 0 failed
-   * - Model self-tests with planted faults
-     - every test fails (SRAM 9 in Icarus and 8 in Verilator, PHY 15, quad-SPI 3 failures)
-   * - Planted faults in the testbench checks
-     - all eleven caught, and ``lost_sram_edge`` caught when it was added (run alone)
-   * - Sampler unit testbench, Verilator
-     - 5,003 passed, 0 failed. A read in the first cycle after a core or transmit reset returned 0 and writes
-       were applied from cycle 2
-   * - Sampler unit testbench, broken copies
-     - all three detected (5, 4 and 2,132 failures against 0)
-   * - Sampler unit testbench, Icarus
-     - 5,003 passed, 0 failed
-   * - Planted faults in the sampler and host checks, each in a copy of the design
-     - all caught: a stamp one cycle late on port 2 (``sampler``), refusals of port 2 not counted (``sampler``,
-       LOST read), byte 20 of every sample flipped in the forwarder (``sample_stream``), sampler read data reset
-       to 1 (``sampler_reset_access``), TRIE_ADDR stepping by 2 (``host_script``, 34 read-back mismatches in
-       ``host_flood``) and a REUSE accepted on a full list (``host``, a re-initialization not issued in
-       ``host_refused``)
-   * - Line coverage, the first 15 CI cases
-     - 97.2% of 1,963 RTL line points (target 90%), lowest file ``supervisor.sv`` at 90.9%, every case passing
-   * - Netlist smoke run, ``vlan_padded`` in Verilator
-     - passes: 120 and 120 frames out, 7 of 7 testbench checks, 280 of 280 compared lines equal to the RTL run.
-       Build 8 min, run 3 min, plus the RTL run.
-   * - Four-state run, ``vlan_padded`` in Icarus
-     - passes: ``no_unknown_controls`` and every other testbench check, 11,108 model checks passed. An earlier
-       run failed because the profile table started unknown and refills before the first commit wrote unknown
-       tokens; the profile and range tables now power up at zero.
-
-The coverage figure counts Verilator's line coverage points in ``rtl/``, which are statement blocks rather than
-every source line. The figure comes from a fresh clone of the release candidate, in which every case passed.
+The results of every case, testbench and planted fault come from the release run and are given in its run
+record (``runs/2026-12-21-release-1.0.rst``), with the README's Met and Open tables. The case table there is
+written by ``flow/case_table.py`` from the run's logs, so each figure belongs to that run. Earlier runs are
+recorded under ``runs/`` with the commits they were made on.
 
 Known issues
 ------------
