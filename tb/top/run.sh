@@ -160,9 +160,10 @@ if [ $netlist = 1 ]; then
 
   # The netlist must send the same frames at the same times and read the same registers as the RTL.
   # The meter dump is left out because the RTL run takes it later, at its logged write count.
+  # Run it in a folder of its own, because the same case may be running in CI beside this one.
   echo "run: running $case_name on the RTL for comparison"
-  rtl_out=$root/build/tb/$case_name$([ "$simulator" != verilator ] && echo "-$simulator")/out
-  if env -u TB_VARIANT "$root/tb/top/run.sh" "$case_name" "$simulator" > "$work/rtl_run.log" 2>&1; then
+  rtl_out=$root/build/tb/$case_name-$simulator-netlist_reference/out
+  if TB_VARIANT=netlist_reference "$root/tb/top/run.sh" "$case_name" "$simulator" > "$work/rtl_run.log" 2>&1; then
     compared=0
     for result in tx0.log tx1.log tx2.log tx3.log host.log events.log; do
       if cmp -s "$rtl_out/$result" "$out/$result"; then
