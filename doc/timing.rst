@@ -152,7 +152,7 @@ capture edge 5, which is also where the next write data leaves, and the outputs 
 off. Before a read OE# could fall only once the FPGA has released the bus, and the data would then arrive
 t_oev later, past the setup of the capture edge.
 
-.. list-table:: Routed arrival at the SRAM I/O cells (the release candidate c32d08b, seeds 1 to 4)
+.. list-table:: Routed arrival at the SRAM I/O cells (release 1.0 run, seeds 1 to 4)
    :header-rows: 1
 
    * - Path
@@ -162,22 +162,22 @@ t_oev later, past the setup of the capture edge.
      - Budget
    * - Request and write data registers to the address, CE#, WE# and data output registers
      - 58
-     - 1.00 ns to 3.59 ns
-     - 0.85 ns to 3.80 ns
+     - 0.84 ns to 4.05 ns
+     - 0.84 ns to 3.83 ns
      - one core cycle, 11.11 ns
    * - Write enable to the tristate registers
      - 36
-     - 1.38 ns to 4.20 ns
-     - 1.98 ns to 4.22 ns
+     - 1.47 ns to 4.13 ns
+     - 1.72 ns to 4.26 ns
      - one core cycle
    * - Capture registers to the ``rd_data`` register
      - 36
-     - 1.75 ns to 3.96 ns
-     - 1.38 ns to 2.68 ns
+     - 1.91 ns to 4.03 ns
+     - 1.33 ns to 2.75 ns
      - one core cycle
 
 These paths are register to register with at most one LUT, and nextpnr checks them against the core clock.
-The latest arrival, 4.22 ns, leaves 6.89 ns of the core cycle for the setup of the I/O register.
+The latest arrival, 4.26 ns, leaves 6.85 ns of the core cycle for the setup of the I/O register.
 
 RGMII receive
 -------------
@@ -273,7 +273,7 @@ global clock nets, so every figure of the capture window above is assumed. The o
 I/O cells are the paths from the IDDRX1F outputs to the first fabric registers, which nextpnr times within the
 receive clock domains. They reach 48 registers over the four ports, directly or through one LUT.
 
-.. list-table:: Routed arrival after the receive I/O cells (the release candidate c32d08b)
+.. list-table:: Routed arrival after the receive I/O cells (release 1.0 run)
    :header-rows: 1
 
    * - Path
@@ -283,10 +283,10 @@ receive clock domains. They reach 48 registers over the four ports, directly or 
      - Seed 4
      - Budget
    * - IDDRX1F outputs to the first fabric registers
-     - 1.24 ns to 3.36 ns
-     - 1.24 ns to 3.65 ns
-     - 1.23 ns to 3.77 ns
-     - 1.24 ns to 3.61 ns
+     - 1.21 ns to 3.59 ns
+     - 1.21 ns to 3.63 ns
+     - 1.18 ns to 4.02 ns
+     - 1.38 ns to 3.72 ns
      - one RXC period, 8 ns
 
 nextpnr-ecp5 merges each DELAYG into the I/O logic of its pin, next to the IDDRX1F, and writes the tap
@@ -326,7 +326,7 @@ TX delay turned off.
 The ODDRX1F cells take both data inputs on the rising edge of ``tx_clk``, so the fabric paths to them have one
 transmit clock period. nextpnr times them within ``tx_clk``.
 
-.. list-table:: Routed arrival before the transmit I/O cells (the release candidate c32d08b, 40 connections)
+.. list-table:: Routed arrival before the transmit I/O cells (release 1.0 run, 40 connections)
    :header-rows: 1
 
    * - Path
@@ -336,10 +336,10 @@ transmit clock period. nextpnr times them within ``tx_clk``.
      - Seed 4
      - Budget
    * - Fabric to the TXD and TX_CTL ODDRX1F inputs
-     - 1.05 ns to 2.72 ns
-     - 1.14 ns to 2.37 ns
-     - 1.05 ns to 2.57 ns
-     - 1.20 ns to 2.53 ns
+     - 1.00 ns to 2.49 ns
+     - 1.05 ns to 2.58 ns
+     - 1.08 ns to 2.41 ns
+     - 1.05 ns to 2.63 ns
      - one ``tx_clk`` period, 8 ns
 
 Quad-SPI
@@ -374,8 +374,8 @@ that turns the pads on.
      - assumed
    * - Fabric register to the IO pad
      - 
-     - 2.08 ns
-     - routed, worst of the four seeds of the release candidate c32d08b (it includes the clock to Q once more)
+     - 1.91 ns
+     - routed, worst of the four seeds of the release 1.0 run (it includes the clock to Q once more)
    * - Register clock to pad (``t_out``)
      - 4.5 ns
      - 4.5 ns
@@ -390,7 +390,7 @@ that turns the pads on.
      - assumed
    * - Slack
      - 7.3 ns
-     - 4.7 ns
+     - 4.9 ns
      -
 
 .. list-table:: Quad-SPI read slack before and after the move
@@ -401,19 +401,19 @@ that turns the pads on.
      - Read data in the I/O cells
    * - Nibble 0 of the first word of each read (output enable)
      - 1.3 ns (through an inverter, routed 5.53 ns, seed 1 of the first full place and route)
-     - 4.7 ns (routed, the release candidate c32d08b)
+     - 4.9 ns (routed, the release 1.0 run)
    * - Every other nibble (read data)
      - 1.9 ns (routed 4.87 ns, seed 1 of the first full place and route)
      - 7.3 ns
 
 The host hold is met by the shortest path, t_out,min plus the board, 3.2 ns even with no SCLK delay at all,
 against a hold of 1.0 ns (assumed). Without the inverter the routed path from the enable register to the
-tristate inputs of the four pads is 1.08 to 2.08 ns on the four seeds of the release candidate c32d08b, which
-leaves the output enable 4.7 ns. It would gain as much as the read data only if each pad had its own tristate
+tristate inputs of the four pads is 1.08 to 1.91 ns on the four seeds of the release 1.0 run, which
+leaves the output enable 4.9 ns. It would gain as much as the read data only if each pad had its own tristate
 register in its I/O cell, sharing the clock enable of the read data and the CS_N clear.
 
 The logic that loads the read data registers and their clock enable is timed by nextpnr within ``qspi_sclk``.
-It arrives at 6.17 to 8.60 ns on the four seeds of the release candidate c32d08b, against a period of 20 ns.
+It arrives at 6.13 to 9.13 ns on the four seeds of the release 1.0 run, against a period of 20 ns.
 
 Write data from the host is sampled on the rising edge inside the FPGA, half a period after the host launches
 it on the falling edge. The host data then has 10 ns minus its own clock-to-out, and the SCLK injection delay
@@ -430,7 +430,7 @@ allows 0.3 ns of clock skew (assumed), because nextpnr does not model the clock 
 on every place and route, and ``make seeds`` fails if it fails on any seed. It prints the worst slack of each
 clock, and the worst slack in the fabric and at the I/O cells.
 
-.. list-table:: Hold of the release candidate c32d08b (0.3 ns of assumed clock skew)
+.. list-table:: Hold of the release 1.0 run (0.3 ns of assumed clock skew)
    :header-rows: 1
 
    * - Seed
