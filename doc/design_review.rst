@@ -560,6 +560,14 @@ row gives the case that showed it.
      - Hold buffer unit testbench (a 2-byte frame skipped with the next frame fetched failed with an overrun
        at 26 words held and the buffer's own fetch check; random pass, discard and skip orderings at 64 and
        2,048 entries; five broken copies caught)
+   * - F23
+     - In ``make full`` the netlist smoke part ran ``vlan_padded`` on the RTL as its reference in the same folder
+       as CI's ``vlan_padded`` stage, which now runs beside it, and the CI stage stopped on the folder lock in
+       the release run.
+     - low
+     - The reference run takes a folder of its own (12c4f71).
+     - the netlist smoke case run alone on 12c4f71 (298 lines compared), and a ``make full`` of 12c4f71 whose
+       CI part passed every stage
    * - F21
      - ``bash .ci/run`` from an empty ``build/`` took 1,604 s, above the twenty-minute aim. The stages ran one
        after another, the reference model was compiled twice one file at a time, and the four design mutants
